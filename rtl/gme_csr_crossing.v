@@ -25,7 +25,7 @@ module gme_csr_crossing (
   wire core_alive;
 
   reg  [32:0]  config_hold;
-  reg  [353:0] core_snapshot;
+  reg  [352:0] core_snapshot;
 
   gme_sync u_sync_req (
     .clk (clk_core),
@@ -68,7 +68,7 @@ module gme_csr_crossing (
     if (!core_alive) begin
       status[0] <= 1'b0;
     end else if (rst_fab_n & req & ack_sync) begin
-      status <= core_snapshot[353:352];
+      status <= {core_snapshot[352], 1'b1};
       counts <= core_snapshot[351:0];
     end
   end
@@ -93,11 +93,10 @@ module gme_csr_crossing (
   end
 
   // No reset here either, so a core reset never changes the snapshot while the
-  // fabric side may be copying it. The ready bit is set because the core is
-  // configured by this same round.
+  // fabric side may be copying it.
   always @(posedge clk_core) begin
     if (rst_core_n & take) begin
-      core_snapshot <= {core_busy, 1'b1, core_counts};
+      core_snapshot <= {core_busy, core_counts};
     end
   end
 
