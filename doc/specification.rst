@@ -849,3 +849,13 @@ corner, where short chain hops between neighbouring flops meet the far slice's l
 The hops between phases are covered by the lockup latches and by at least 1 ns of
 cross-phase hold margin. SLVT goes first to the adder stages and the operand mux in S2,
 because the forwarding loop cannot take another stage.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 93e14b6, once the first pass through layout and sign-off of
+both levels had called for its changes. The last of them came from the top's first sign-off
+run, whose rtl check found that synthesis had removed a snapshot flop that only ever held 1,
+so the CSR now sets ``STATUS.CORE_READY`` on the fabric side directly. Any later change to
+``rtl/`` needs a reason from a report, a review or a failing test, and is listed in this
+section with that reason. None has been made since the freeze.

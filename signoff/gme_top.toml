@@ -57,6 +57,8 @@ name = "gme_slice"
 lef = "build/flow/views/gme_slice/gme_slice.lef"
 gds = "build/flow/results/asap7/gme_slice/base/6_final.gds"
 lib = { slow = "build/flow/views/gme_slice/gme_slice_slow.lib", typical = "build/flow/views/gme_slice/gme_slice_typical.lib", fast = "build/flow/views/gme_slice/gme_slice_fast.lib" }
+# The slice's own sign-off run on the same GDS, which make signoff runs first
+report = "build/signoff/gme_slice/report.json"
 
 # Scan
 [[inserted]]

@@ -46,8 +46,10 @@ export NORTH_STRIP_UM      = 40.5
 export SOUTH_STRIP_UM      = 37.8
 export CORE_MARGIN_UM      = 2.16
 export MACRO_HALO_UM       = 1.08
+# Rows stop a row short of the grid's halo south of the slices, because the last row's rail
+# on the halo line got no M7 vias there and its cells read 15% of VSS drop
 export MACRO_ROWS_HALO_X   = $(MACRO_HALO_UM)
-export MACRO_ROWS_HALO_Y   = $(MACRO_HALO_UM)
+export MACRO_ROWS_HALO_Y   = 1.35
 export MACRO_PLACE_HALO    = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/top_outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -88,9 +90,10 @@ export SIGNOFF_CONFIG           = $(PROJECT_ROOT)/signoff/gme_top.toml
 # The stock metrics took minutes a stage here, and the repair hook reports the timing.
 export SKIP_REPORT_METRICS      = 1
 
-# Clock tree. The builder makes the register trees, the repair hook gives the run RAMs a
-# delayed branch of their own, and the trunk hook drives each slice from its root through
-# buffers every 60 um and delays the top's own trees to land with the slices' flops.
+# Clock tree. The tap hook drives the top's own flops and gates from regional taps on spines
+# of our own, the builder makes only the trees below the taps and gates, the trunk hook
+# drives each slice from its root through buffers every 60 um, and every tap, lockup and run
+# RAM branch is then delayed to land with the slices' flops.
 export CTS_BUF_LIST             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_HANG_MASTERS         = fakeram7_2048x39
 export CTS_TRUNK_MASTERS        = gme_slice
@@ -102,6 +105,7 @@ export TRUNK_BUFFER             = BUFx12f_ASAP7_75t_L
 export TRUNK_STEP_UM            = 60
 export CLOCK_DELAY_BUFFER       = BUFx2_ASAP7_75t_L
 export CLOCK_TOLERANCE_PS       = 8
+export CLOCK_PAD_MIN_GAIN_PS    = 16
 export CLOCK_RAM_BUFFER         = BUFx8_ASAP7_75t_L
 export CLOCK_RAM_CLOCK          = core_clk
 export TRUNK_ROOTS              = clk_core core_clk clk_fab fab_clk
@@ -110,13 +114,20 @@ export FLOW_SDC                 = $(PROJECT_ROOT)/constraints/gme_top.sdc
 
 export CTS_CASE_ANALYSIS        = test_mode 0
 
-# Timing repair from the tree on, under the functional mode. Hold repair stopped at the
-# resizer's buffer limit on this tree (RSZ-0060), so the tree step repairs setup only and
-# the global route step repairs nothing, until the tree is rebuilt.
+# The top's own roots reach their flops through spines and regional taps of our own, with
+# each clock gate cloned into every region it serves, and the builder makes only the trees
+# below the taps and gates
+export CLOCK_TAPS_TCL           = $(FLOW_SCRIPTS)/top_taps.tcl
+export CLOCK_TAP_ROOTS          = clk_core core_clk clk_fab fab_clk clk_slice* core_clk
+export CLOCK_TAP_BUFFER         = BUFx12f_ASAP7_75t_L
+export CLOCK_GATE_MASTERS       = ICGx*_ASAP7_75t_*
+export CLOCK_REGION_UM          = 48
+export CLOCK_REGION_ROWS        = 60 120
+export CLOCK_NORTH_SPINE_UM     = 160
+
+# Timing repair from the tree on, under the flow SDC, whose free scan enable gives the shift
+# paths between chain neighbours their hold buffers too
 export HOLD_SLACK_MARGIN        = 10
-export CTS_REPAIR_MODE          = func
-export CTS_REPAIR_ARGS          = -setup
-export SKIP_INCREMENTAL_REPAIR  = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL     = $(FLOW_SCRIPTS)/upper_layer_rc.tcl

@@ -105,7 +105,8 @@ proc pad_to {label net loads sinks clock target} {
     incr count
     set before $now
     set now [mean_latency $sinks $clock]
-    set gain [expr {max($now - $before, 10.0)}]
+    set floor [expr {[info exists ::env(CLOCK_PAD_MIN_GAIN_PS)] ? $::env(CLOCK_PAD_MIN_GAIN_PS) : 10.0}]
+    set gain [expr {max($now - $before, $floor)}]
     set more [expr {int(0.7 * ($target - $now) / $gain)}]
     for {set i 0} {$i < $more} {incr i} {
       set buffer [insert_clock_buffer [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)] "${label}_pad_$count" $net $head $x $y]
@@ -121,3 +122,74 @@ proc pad_to {label net loads sinks clock target} {
   return $now
 }
 
+
+# Mean latency of each tap's sinks from one timing update, in ps
+proc tap_latencies {taps sink_lists} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set result {}
+  foreach tap $taps sinks $sink_lists {
+    set clock [lindex $tap 2]
+    set total 0.0
+    set count 0
+    set stride [expr {max(1, [llength $sinks] / 100)}]
+    set seen 0
+    foreach name $sinks {
+      if {[incr seen] % $stride} { continue }
+      set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+      if {[dict exists $times $clock slow]} {
+        set total [expr {$total + [dict get $times $clock slow]}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      utl::error FLW 966 "No $clock latency below tap [lindex $tap 0]."
+    }
+    lappend result [expr {$total / $count * 1e12}]
+  }
+  return $result
+}
+
+# Delay cells ahead of every tap at once, a few rounds, each putting in most of what is
+# missing at the delay that the tap's cells gave in the round before
+proc balance_taps {taps target} {
+  set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  set sink_lists [lmap tap $taps {sinks_below [list [lindex $tap 1]]}]
+  set now [tap_latencies $taps $sink_lists]
+  set start $now
+  set counts [lmap tap $taps {expr 0}]
+  set units [lmap tap $taps {expr 14.0}]
+  for {set round 0} {$round < 5} {incr round} {
+    set before $now
+    set added [lmap tap $taps {expr 0}]
+    for {set index 0} {$index < [llength $taps]} {incr index} {
+      lassign [lindex $taps $index] name input
+      set missing [expr {$target - [lindex $now $index]}]
+      set more [expr {int(0.8 * $missing / [lindex $units $index])}]
+      if {$missing < $::env(CLOCK_TOLERANCE_PS) || $more < 1} { continue }
+      set net [$input getNet]
+      lassign [driver_place $net] x y
+      set head [list $input]
+      set count [lindex $counts $index]
+      for {set i 0} {$i < $more} {incr i} {
+        set buffer [insert_clock_buffer $delay_master "${name}_pad_$count" $net $head $x $y]
+        set head [list [input_of $buffer]]
+        incr count
+      }
+      lset counts $index $count
+      lset added $index $more
+    }
+    if {[tcl::mathop::+ {*}$added] == 0} { break }
+    set now [tap_latencies $taps $sink_lists]
+    for {set index 0} {$index < [llength $taps]} {incr index} {
+      set gain [expr {[lindex $now $index] - [lindex $before $index]}]
+      if {[lindex $added $index] > 0 && $gain > 0} {
+        lset units $index [expr {max(5.0, $gain / [lindex $added $index])}]
+      }
+    }
+  }
+  foreach tap $taps first $start last $now count $counts {
+    utl::info FLW 967 [format "%s: %d delay cells, %.1f ps to %.1f ps (target %.1f ps)" \
+      [lindex $tap 0] $count $first $last $target]
+  }
+}

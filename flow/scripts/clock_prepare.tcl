@@ -43,3 +43,8 @@ if {[info exists ::env(CTS_CASE_ANALYSIS)]} {
     set_case_analysis $value [get_ports $port]
   }
 }
+
+# Regional taps at the top
+if {[info exists ::env(CLOCK_TAPS_TCL)]} {
+  source $::env(CLOCK_TAPS_TCL)
+}

@@ -6,6 +6,12 @@ set block [ord::get_db_block]
 # the root so that the RAM lands at the mean latency of that root's flops
 source [file dirname [info script]]/clock_balance.tcl
 set_propagated_clock [all_clocks]
+
+# Trunks of the hardened blocks first, since they set the latency that every branch aims at
+if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
+  source $::env(CLOCK_TRUNK_TCL)
+}
+
 set ram_master [[ord::get_db] findMaster $::env(CLOCK_RAM_BUFFER)]
 set targets [dict create]
 foreach root_name [lsort -unique [lmap entry $::hung_clock_pins {lindex $entry 2}]] {
@@ -13,7 +19,11 @@ foreach root_name [lsort -unique [lmap entry $::hung_clock_pins {lindex $entry 2
   foreach iterm [[$block findNet $root_name] getITerms] {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
-  dict set targets $root_name [mean_latency [sinks_below $loads] $::env(CLOCK_RAM_CLOCK)]
+  if {[info exists ::clock_target]} {
+    dict set targets $root_name $::clock_target
+  } else {
+    dict set targets $root_name [mean_latency [sinks_below $loads] $::env(CLOCK_RAM_CLOCK)]
+  }
 }
 set rams [dict create]
 foreach entry $::hung_clock_pins {
@@ -31,33 +41,22 @@ dict for {inst pins} $rams {
     [dict get $targets [dict get $ram_roots $inst]]
 }
 
-# Trunks of the hardened blocks
-if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
-  source $::env(CLOCK_TRUNK_TCL)
-}
-
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
-# At the top, the flow SDC times the scan paths between the core, fabric and slice roots
-# at their functional periods, which no mode does, and the repair then stalls on them. There
-# the repair runs under one sign-off mode's case analysis, read on top of the flow SDC.
-if {[info exists ::env(CTS_REPAIR_MODE)]} {
-  foreach line [split [exec python3 $::env(FLOW_SCRIPTS)/mode_sdcs.py $::env(SIGNOFF_CONFIG)] "\n"] {
-    if {[lindex $line 0] eq $::env(CTS_REPAIR_MODE)} {
-      foreach sdc [lrange $line 1 end] {
-        read_sdc [file join $::env(PROJECT_ROOT) $sdc]
-      }
-    }
-  }
-}
 estimate_parasitics -placement
 
 puts "Tree before repair"
 report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# A tree study stops here, with the tree as built
+if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
+  detailed_placement
+  return
+}
 
 repair_timing_helper {*}[expr {[info exists ::env(CTS_REPAIR_ARGS)] ? $::env(CTS_REPAIR_ARGS) : ""}]
 detailed_placement

@@ -281,6 +281,33 @@ foreach root $roots {
   }
 }
 
+# A chain that feeds a block ends on a flop of the first root that is no synchronizer stage,
+# because in functional mode the block's scan input is a data input on that root's clock
+set first_root [lindex $roots 0]
+foreach chain $chains {
+  set feeds [dict get $ends $chain feeds]
+  set walk [dict get $order $chain]
+  set first_size [dict get $share $chain $first_root]
+  if {![llength $feeds] || $first_size == 0 || $first_size == [llength $walk]} { continue }
+  set box [[lindex $feeds 0] getBBox]
+  set feed_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set feed_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  for {set index 0} {$index < $first_size} {incr index} {
+    lassign [lindex $walk $index] inst x y
+    if {[string match -nocase *sync* [$inst getName]]} { continue }
+    set distance [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
+    if {$best < 0 || $distance < $nearest} {
+      set best $index
+      set nearest $distance
+    }
+  }
+  if {$best >= 0} {
+    set entry [lindex $walk $best]
+    dict set order $chain [concat [lreplace $walk $best $best] [list $entry]]
+  }
+}
+
 # SI of each flop on the QN net of the one before
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach chain $chains {

@@ -25,7 +25,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $pair_gap -pitch [expr {$::env(BUMP_PITCH_UM) / 2.0}] -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -35,8 +35,14 @@ add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -o
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
 
-# Run RAMs: M5 straps over their M4 rails, stacked up to the M8 straps, since the core M7 stops at the halo
+# Run RAMs: M5 straps over their M4 rails, then M6 and M7 straps of their own up to the M8
+# straps, since the core M7 stops at the halo. A direct M5 to M8 stack left 1.6 um tall M6
+# landings, over the deck's 640 nm.
 define_pdn_grid -name run_rams -voltage_domains CORE -macro -cells fakeram7_2048x39 -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid run_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid run_rams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid run_rams -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid run_rams -layers {M4 M5}
-add_pdn_connect -grid run_rams -layers {M5 M8}
+add_pdn_connect -grid run_rams -layers {M5 M6}
+add_pdn_connect -grid run_rams -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid run_rams -layers {M7 M8}

@@ -90,13 +90,25 @@ close $file
 set target [expr {$slowest + $inside}]
 utl::info FLW 965 [format "Slice pins at %.1f ps, slice flops %.1f ps inside, so the top's flops aim at %.1f ps." \
   $slowest $inside $target]
+set ::clock_target $target
 set trunk_inputs [lmap trunk $trunks {lindex $trunk 2}]
+proc tapped {name} {
+  if {![info exists ::env(CLOCK_TAP_ROOTS)]} { return 0 }
+  foreach {pattern clock} $::env(CLOCK_TAP_ROOTS) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
 set roots {}
 foreach {root_name clock} $::env(TRUNK_ROOTS) {
-  lappend roots [$block findNet $root_name] $clock
+  if {![tapped $root_name]} {
+    lappend roots [$block findNet $root_name] $clock
+  }
 }
 foreach trunk $trunks {
-  lappend roots [lindex $trunk 1] core_clk
+  if {![tapped [[lindex $trunk 1] getName]]} {
+    lappend roots [lindex $trunk 1] core_clk
+  }
 }
 foreach {root clock} $roots {
   set root_name [$root getName]
@@ -111,6 +123,11 @@ foreach {root clock} $roots {
   # Delay cells take the root name without its escapes, which the SPEF reader refuses
   set label [string map {\\ "" \[ _ \] _ / _} $root_name]
   pad_to $label $root $loads [sinks_below $loads] $clock $target
+}
+
+# Regional taps of the top's own roots, each delayed to the same target
+if {[info exists ::clock_taps] && [llength $::clock_taps]} {
+  balance_taps $::clock_taps $target
 }
 
 detailed_placement

@@ -1,0 +1,252 @@
+# Regional clock taps of the top's own roots, fed by chains of our own from the southwest corner
+
+source [file dirname [info script]]/clock_balance.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set region_width [expr {round($::env(CLOCK_REGION_UM) * $dbu)}]
+set region_rows [lmap y $::env(CLOCK_REGION_ROWS) {expr {round($y * $dbu)}}]
+set chain_master [$db findMaster $::env(TRUNK_BUFFER)]
+set tap_master [$db findMaster $::env(CLOCK_TAP_BUFFER)]
+set step [expr {round($::env(TRUNK_STEP_UM) * $dbu)}]
+set halo [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
+
+# Macro boxes with their halos, where no clock buffer may stand
+set ::tap_blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend ::tap_blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+proc free_point {x y} {
+  foreach box $::tap_blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} { continue }
+    set best {}
+    foreach candidate [list [list [expr {$x0 - 1}] $y] [list [expr {$x1 + 1}] $y] \
+                            [list $x [expr {$y0 - 1}]] [list $x [expr {$y1 + 1}]]] {
+      lassign $candidate cx cy
+      lassign $::tap_core cx0 cy0 cx1 cy1
+      if {$cx < $cx0 || $cx > $cx1 || $cy < $cy0 || $cy > $cy1} { continue }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $cx $cy] }
+    }
+    return [free_point [lindex $best 1] [lindex $best 2]]
+  }
+  return [list $x $y]
+}
+set ::tap_core $core_box
+
+proc region_of {x y} {
+  lassign $::tap_core x0 y0
+  set column [expr {($x - $x0) / $::tap_region_width}]
+  set row 0
+  foreach cut $::tap_region_rows {
+    if {$y >= $cut + $y0} { incr row }
+  }
+  return "${column}_$row"
+}
+set ::tap_region_width $region_width
+set ::tap_region_rows $region_rows
+
+proc place_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $input }
+    if {[$iterm isOutputSignal]} { $iterm connect $output }
+  }
+  lassign [free_point $x $y] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+proc is_gate {inst} {
+  foreach pattern $::env(CLOCK_GATE_MASTERS) {
+    if {[string match $pattern [[$inst getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+proc gate_output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+}
+
+set ::clock_taps {}
+set ::clock_tree_nets {}
+set tap_roots {}
+foreach {pattern clock} $::env(CLOCK_TAP_ROOTS) {
+  foreach net [$block getNets] {
+    if {[string match $pattern [$net getName]]} { lappend tap_roots $net $clock }
+  }
+}
+foreach {root clock} $tap_roots {
+  set root_name [$root getName]
+  set root_label [string map {\\ "" \[ _ \] _ / _} $root_name]
+
+  # Gates whose flops spread over several regions get a clone in each, with the same enables
+  set clones 0
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set gate [$iterm getInst]
+    if {![is_gate $gate]} { continue }
+    set gated [[gate_output_of $gate] getNet]
+    set groups [dict create]
+    foreach sink [$gated getITerms] {
+      if {![$sink isInputSignal]} { continue }
+      lassign [centre_of $sink] x y
+      dict lappend groups [region_of $x $y] $sink
+    }
+    set largest ""
+    dict for {region sinks} $groups {
+      if {$largest eq "" || [llength $sinks] > [llength [dict get $groups $largest]]} { set largest $region }
+    }
+    dict for {region sinks} $groups {
+      if {$region eq $largest} {
+        set target $gate
+      } else {
+        set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_r$region"]
+        set output [odb::dbNet_create $block "[$gate getName]_r${region}_net"]
+        $output setSigType CLOCK
+        foreach pin [$gate getITerms] {
+          set twin [$target findITerm [[$pin getMTerm] getName]]
+          if {[$pin isOutputSignal]} {
+            $twin connect $output
+          } elseif {[$pin getNet] ne "NULL"} {
+            $twin connect [$pin getNet]
+          }
+        }
+        foreach sink $sinks {
+          $sink disconnect
+          $sink connect $output
+        }
+        incr clones
+      }
+      set xs [lmap sink $sinks {lindex [centre_of $sink] 0}]
+      set ys [lmap sink $sinks {lindex [centre_of $sink] 1}]
+      lassign [free_point [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]] x y
+      $target setLocation $x $y
+      $target setPlacementStatus PLACED
+      lappend ::clock_tree_nets [[gate_output_of $target] getNet]
+    }
+  }
+  utl::info FLW 970 "$root_name: $clones clock gate clones."
+
+  # Loads by region, plain flops apart from gates, since a gated branch lands later
+  set groups [dict create]
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set kind [expr {[is_gate $inst] ? "gates" : "flops"}]
+    lassign [centre_of $iterm] x y
+    dict lappend groups "[region_of $x $y]_$kind" $iterm
+  }
+
+  # The root's mux at the strongest drive of its footprint
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set mux [$iterm getInst]
+      set stronger [$db findMaster [string map {x1_ x2_} [[$mux getMaster] getName]]]
+      if {$stronger ne "NULL" && $stronger ne "" && [[$mux getMaster] getName] ne [$stronger getName]} {
+        $mux swapMaster $stronger
+      }
+    }
+  }
+
+  # Spines from the root: along the south strip, and up the west strip and along the north
+  # strip. The root drives only a buffer of its own, since its mux is a small cell. The
+  # port nets and the controller's own nets stay local to the southwest corner and get no
+  # tree, since the builder would then delay the roots' muxes to balance them against the
+  # controller's few flops.
+  lassign [driver_place $root] root_x root_y
+  set north_y [expr {round($::env(CLOCK_NORTH_SPINE_UM) * $dbu) + [$core yMin]}]
+  set north_cut [expr {[lindex $region_rows end] + [$core yMin]}]
+  set plan {}
+  dict for {group loads} $groups {
+    set xs [lmap load $loads {lindex [centre_of $load] 0}]
+    set ys [lmap load $loads {lindex [centre_of $load] 1}]
+    set tap_x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set tap_y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    lappend plan [list $group $loads $tap_x $tap_y [expr {$tap_y > $north_cut ? "north" : "south"}]]
+  }
+  set spine_root [place_buffer $chain_master "${root_label}_spine" $root $root_x $root_y]
+  set spines [dict create south [list [list $root_x $root_y $spine_root]] north {}]
+  set north_taps [llength [lsearch -all -index 4 $plan north]]
+  set west_net $spine_root
+  set rise [expr {$north_y - $root_y}]
+  set west_stages [expr {$north_taps ? max(1, int(round(double($rise) / $step))) : 0}]
+  for {set stage 1} {$stage <= $west_stages} {incr stage} {
+    set y [expr {$root_y + $rise * $stage / $west_stages}]
+    set west_net [place_buffer $chain_master "${root_label}_spine_west_$stage" $west_net $root_x $y]
+  }
+  dict set spines north [list [list $root_x $north_y $west_net]]
+
+  foreach spine {south north} {
+    set farthest 0
+    foreach entry $plan {
+      if {[lindex $entry 4] eq $spine} { set farthest [expr {max($farthest, [lindex $entry 2])}] }
+    }
+    lassign [lindex [dict get $spines $spine] 0] x y net
+    set stage 0
+    while {$x + $step <= $farthest} {
+      incr x $step
+      incr stage
+      set net [place_buffer $chain_master "${root_label}_spine_${spine}_$stage" $net $x $y]
+      dict lappend spines $spine [list $x $y $net]
+    }
+  }
+
+  # Each tap hangs on the last spine node at or before its x, by a short chain of its own
+  foreach entry $plan {
+    lassign $entry group loads tap_x tap_y spine
+    set node [lindex [dict get $spines $spine] 0]
+    foreach candidate [dict get $spines $spine] {
+      if {[lindex $candidate 0] <= $tap_x} { set node $candidate }
+    }
+    lassign $node node_x node_y net
+    set across [expr {abs($tap_x - $node_x)}]
+    set length [expr {$across + abs($tap_y - $node_y)}]
+    set stages [expr {int($length / $step)}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set along [expr {$length * $stage / ($stages + 1)}]
+      if {$along <= $across} {
+        set x [expr {$node_x + ($tap_x > $node_x ? $along : -$along)}]
+        set y $node_y
+      } else {
+        set x $tap_x
+        set y [expr {$node_y + ($tap_y > $node_y ? 1 : -1) * ($along - $across)}]
+      }
+      set net [place_buffer $chain_master "${root_label}_chain_${group}_$stage" $net $x $y]
+    }
+
+    # The tap itself, with the region's loads
+    set tap_net [place_buffer $tap_master "${root_label}_tap_$group" $net $tap_x $tap_y]
+    foreach load $loads {
+      $load disconnect
+      $load connect $tap_net
+    }
+    lappend ::clock_tree_nets $tap_net
+    set tap_input [input_of [$block findInst "${root_label}_tap_$group"]]
+    lappend ::clock_taps [list "${root_label}_tap_$group" $tap_input $clock]
+    utl::info FLW 971 [format "%s tap %s: %d loads, %s spine node at %.0f um, %d chain buffers over %.0f um." \
+      $root_name $group [llength $loads] $spine [expr {double($node_x) / $dbu}] $stages [expr {double($length) / $dbu}]]
+  }
+}
+
+# The builder makes only the listed nets, so our chains stay as they are and no branch is
+# delayed to match another. The trunk hook balances the taps after the tree.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+  -clk_nets [join [lmap net $::clock_tree_nets {$net getName}] " "]]
+utl::info FLW 972 "[llength $::clock_taps] taps, [llength $::clock_tree_nets] nets for the tree builder."
