@@ -61,3 +61,4 @@ source $constraints/gme_top/crossings.sdc
 source $constraints/gme_top/streams.sdc
 source $constraints/gme_top/registers.sdc
 source $constraints/gme_top/scan.sdc
+source $constraints/gme_top/phases.sdc

@@ -23,7 +23,8 @@ sdc = ["constraints/common.sdc", "constraints/gme_top/clocks.sdc", "constraints/
 name = "shift"
 sdc = ["constraints/common.sdc", "constraints/gme_top/clocks.sdc", "constraints/gme_top/shift.sdc",
        "constraints/gme_top/crossings.sdc", "constraints/gme_top/streams.sdc",
-       "constraints/gme_top/registers.sdc", "constraints/gme_top/scan.sdc"]
+       "constraints/gme_top/registers.sdc", "constraints/gme_top/scan.sdc",
+       "constraints/gme_top/phases.sdc"]
 
 # Drivers and loads as the SDC chooses them. The functional ports are idle in
 # shift, where they keep their functional budgets against ph0, so the shift
