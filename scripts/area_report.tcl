@@ -28,7 +28,6 @@ own_main area_report {
       source $::env(OWN_CASE)
     }
     dict set blocks $level $block
-    puts "note: $level figures are from its $stage database [file tail $odb]"
 
     # Area by kind
     set cell_area 0.0

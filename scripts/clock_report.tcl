@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] own_lib.tcl]
 
 set work [own_work clock_report]
 set script [file normalize [info script]]
-set corners {slow fast}
 
 # Targets in ps
 set insertion_limit 600
@@ -14,6 +13,7 @@ set tree_limit 220
 set trunk_match_limit 40
 set separation_limit 800
 set phase_step 1000
+set port_skew_share 0.05
 
 # Flop and latch clock pins, each with its instance and master
 proc sinks {} {
@@ -36,33 +36,13 @@ proc latency {pin offset} {
   list [expr {[get_property $pin arrival_max_rise] - $offset}] [expr {[get_property $pin arrival_min_rise] - $offset}]
 }
 
-# Leaf input pins that a net and the buffers after it feed, stopping at registers
-proc loads_through_buffers {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      if {[get_property $pin is_hierarchical]} {
-        continue
-      }
-      set inst [$pin instance]
-      if {[regexp {^(BUF|HB|INV)} [get_property $inst ref_name]]} {
-        lappend nets [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
-      } else {
-        lappend found $pin
-      }
-    }
-  }
-  return $found
-}
-
 # Insertion and skew of core_clk over every flop of both levels, and the split at the slice pins
 proc core_clock {mode corner slices} {
   set late {}
   set early {}
   set by_slice {}
+  set table [open [file join $::work core_${mode}_$corner.tsv] w]
+  puts $table "clock_pin\tlate_ps\tearly_ps"
   foreach pin [sinks] {
     if {[clock_names $pin] ne "core_clk"} {
       continue
@@ -71,12 +51,14 @@ proc core_clock {mode corner slices} {
     lappend late $max
     lappend early $min
     set name [get_full_name $pin]
+    puts $table [format "%s\t%.1f\t%.1f" $name $max $min]
     foreach slice $slices {
       if {[string first $slice/ $name] == 0} {
         dict lappend by_slice $slice $max
       }
     }
   }
+  close $table
   if {![llength $late]} {
     error "$mode: no flop is clocked by core_clk"
   }
@@ -108,6 +90,86 @@ proc core_clock {mode corner slices} {
   lappend results ${prefix}_trunk_max_ps [format %.1f [tcl::mathfunc::max {*}$trunks]] \
     ${prefix}_trunk_spread_ps [format %.1f [expr {[tcl::mathfunc::max {*}$trunks] - [tcl::mathfunc::min {*}$trunks]}]] \
     ${prefix}_tree_max_ps [format %.1f [tcl::mathfunc::max {*}$trees]]
+  return $results
+}
+
+# Registers that launch to or capture from a port, against the mean arrival of
+# their clock over every flop of both levels. Functional ports are idle in shift,
+# and the scan ports are held in the other modes.
+proc port_registers {mode corner} {
+  set clocks_of {}
+  set arrival_of {}
+  set sums {}
+  foreach pin [sinks] {
+    set clocks [clock_names $pin]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set clock [lindex $clocks 0]
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    set inst [get_full_name [$pin instance]]
+    dict set clocks_of $inst $clock
+    dict set arrival_of $inst $arrival
+    dict lappend sums $clock $arrival
+  }
+
+  set skipped {core_clk fab_clk test_clk test_mode scan_en core_rst_n fab_rst_n scan_ph0_out}
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $skipped || [string match scan_* $name] != ($mode eq "shift")} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set found {}
+  if {[llength $inputs]} {
+    foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
+      if {![get_property $pin is_port]} {
+        dict set found [get_full_name [$pin instance]] 1
+      }
+    }
+  }
+  if {[llength $outputs]} {
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+      if {![get_property $pin is_port]} {
+        dict set found [get_full_name [$pin instance]] 1
+      }
+    }
+  }
+
+  set by_clock {}
+  foreach inst [dict keys $found] {
+    if {[dict exists $clocks_of $inst]} {
+      dict lappend by_clock [dict get $clocks_of $inst] $inst
+    }
+  }
+  if {![dict size $by_clock]} {
+    error "$mode: no register on a port path"
+  }
+  set results {}
+  set table [open [file join $::work port_registers_${mode}_$corner.tsv] w]
+  puts $table "register\tclock\tarrival_ps\tfrom_mean_ps"
+  dict for {clock registers} $by_clock {
+    set all [dict get $sums $clock]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set worst 0.0
+    foreach inst $registers {
+      set offset [expr {[dict get $arrival_of $inst] - $mean}]
+      set worst [expr {max($worst, abs($offset))}]
+      puts $table [format "%s\t%s\t%.1f\t%.1f" $inst $clock [dict get $arrival_of $inst] $offset]
+    }
+    set limit [expr {$::port_skew_share * [get_property [get_clocks $clock] period]}]
+    lappend results ${mode}_${corner}_port_registers_$clock [llength $registers] \
+      ${mode}_${corner}_port_skew_${clock}_ps [format %.1f $worst] \
+      ${mode}_${corner}_port_skew_limit_${clock}_ps [format %.1f $limit]
+  }
+  close $table
   return $results
 }
 
@@ -168,8 +230,8 @@ proc shift_phases {corner slices} {
     }
     lassign [dict get $phase_of $name] sender late_lockup -
     set reached {}
-    foreach pin [loads_through_buffers [get_nets -of_objects [get_pins $name/Q]]] {
-      if {[get_property $pin lib_pin_name] eq "SI"} {
+    foreach pin [get_fanout -from [get_pins $name/Q] -flat -endpoints_only] {
+      if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "SI"} {
         lappend reached [get_full_name [$pin instance]]
       }
     }
@@ -258,7 +320,7 @@ proc slew_limit {} {
   return $limit
 }
 
-proc clock_session {corner mode databases} {
+proc clock_session {corner mode stage databases} {
   set slices [lmap slice [own_link_flat $corner $databases] {get_full_name $slice}]
   set ::clock_tree_built 1
   own_read_mode [dict get [own_modes gme_top] $mode]
@@ -270,6 +332,12 @@ proc clock_session {corner mode databases} {
     set results [shift_phases $corner $slices]
   } else {
     set results [core_clock $mode $corner $slices]
+  }
+  lappend results {*}[port_registers $mode $corner]
+  if {$stage eq "routed"} {
+    lassign [own_unannotated [file join $::work annotation_${mode}_$corner.rpt]] missing partial boundary
+    lappend results ${mode}_${corner}_unannotated_drivers $missing ${mode}_${corner}_partially_annotated_drivers $partial \
+      ${mode}_${corner}_slice_pin_nets_one_level $boundary
   }
   set limit [slew_limit]
   if {$limit ne ""} {
@@ -307,7 +375,6 @@ own_main clock_report {
     lassign [own_copy $level $work] stage odb
     dict set databases $level $odb
     lappend stages $stage
-    puts "note: $level from its $stage database [file tail $odb]"
   }
   set stage [own_common_stage $stages]
   if {$stage eq "placed"} {
@@ -322,10 +389,11 @@ own_main clock_report {
   if {$limit eq ""} {
     puts "note: no SDC sets set_max_transition -clock_path, so clock-path slew is not judged"
   }
-  foreach corner $corners {
-    foreach mode [dict keys [own_modes gme_top]] {
+  set modes [own_selected OWN_MODES [dict keys [own_modes gme_top]]]
+  foreach corner [own_selected OWN_CORNERS {slow fast}] {
+    foreach mode $modes {
       set log [file join $work ${mode}_$corner.log]
-      set results [own_child sta $script $log [list CLOCK_SESSION [list $corner $mode] CLOCK_DATABASES $databases]]
+      set results [own_child sta $script $log [list CLOCK_SESSION [list $corner $mode $stage] CLOCK_DATABASES $databases]]
       if {![dict size $results]} {
         error "[file tail $log] gave no figure"
       }
@@ -334,7 +402,13 @@ own_main clock_report {
       }
       set prefix ${mode}_$corner
       if {$mode eq "shift"} {
-        check shift_${corner}_separation_min [dict get $results shift_${corner}_separation_min_ps] $separation_limit "adjacent phases closer than" 1
+        foreach phase {0 1 2 3} {
+          set next [expr {($phase + 1) % 4}]
+          set separation [dict get $results shift_${corner}_separation_ph${phase}_ph${next}_ps]
+          if {$separation < $separation_limit} {
+            miss "shift at $corner: shift_ph$phase to shift_ph$next $separation ps apart, adjacent phases closer than $separation_limit ps"
+          }
+        }
         check shift_${corner}_chain_separation_min [dict get $results shift_${corner}_chain_separation_min_ps] $separation_limit "a chain crossing closer than" 1
         foreach key {lockups_unstitched flops_closed_on_own_qn} {
           if {[dict get $results shift_${corner}_$key]} {
@@ -347,6 +421,17 @@ own_main clock_report {
         check ${prefix}_trunk_max [dict get $results ${prefix}_trunk_max_ps] $trunk_limit "over"
         check ${prefix}_trunk_spread [dict get $results ${prefix}_trunk_spread_ps] $trunk_match_limit "over"
         check ${prefix}_tree_max [dict get $results ${prefix}_tree_max_ps] $tree_limit "over"
+      }
+      dict for {name value} $results {
+        if {[regexp "^${prefix}_port_skew_(\\w+)_ps\$" $name -> clock] && ![string match limit_* $clock]} {
+          set bar [dict get $results ${prefix}_port_skew_limit_${clock}_ps]
+          if {$value > $bar} {
+            miss "$mode at $corner: a register on a $clock port path is $value ps from the clock's mean, over $bar ps"
+          }
+        }
+        if {[string match *annotated_drivers $name] && $value > 0} {
+          miss "$mode at $corner: $value drivers with loads lack parasitics ($name)"
+        }
       }
       if {$limit ne "" && [dict get $results ${prefix}_clock_slew_over]} {
         miss "$mode at $corner: [dict get $results ${prefix}_clock_slew_over] clock pins over the $limit ps clock-path slew limit"

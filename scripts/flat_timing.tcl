@@ -5,11 +5,9 @@ source [file join [file dirname [info script]] own_lib.tcl]
 set work [own_work flat_timing]
 set script [file normalize [info script]]
 
-# Setup at the slow corner with maximum RC, hold at the fast one with minimum RC
-set corners {slow max fast min}
-
-# One corner and one mode on the linked hierarchy, in an OpenSTA session
-proc time_mode {corner side mode stage databases} {
+# One corner and one mode on the linked hierarchy, in an OpenSTA session. Setup and
+# hold are both read at each corner.
+proc time_mode {corner mode stage databases} {
   own_link_flat $corner $databases
   if {$stage ne "placed"} {
     set ::clock_tree_built 1
@@ -30,17 +28,25 @@ proc time_mode {corner side mode stage databases} {
     }
   }
 
-  set check [dict get {max setup min hold} $side]
-  set worst [own_ns [sta::worst_slack_cmd $side]]
-  set total [own_ns [sta::total_negative_slack_cmd $side]]
-  set worst_path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
-  if {$worst_path ne ""} {
-    puts "note: $mode at $corner, worst $check endpoint [get_full_name [get_property $worst_path endpoint]]"
+  set results [list unclocked_registers_${mode}_$corner $unclocked]
+  if {$stage eq "routed"} {
+    lassign [own_unannotated [file join $::work annotation_${mode}_$corner.rpt]] missing partial boundary
+    lappend results unannotated_drivers_${mode}_$corner $missing partially_annotated_drivers_${mode}_$corner $partial \
+      slice_pin_nets_one_level_${mode}_$corner $boundary
   }
-  set report [file join $::work ${mode}_$corner.rpt]
-  report_checks -path_delay $side -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report
-  return [list ${check}_wns_${mode}_${corner}_ns $worst ${check}_tns_${mode}_${corner}_ns $total \
-    unclocked_registers_${mode}_$corner $unclocked]
+  foreach side {max min} {
+    set check [dict get {max setup min hold} $side]
+    set worst [own_ns [sta::worst_slack_cmd $side]]
+    set total [own_ns [sta::total_negative_slack_cmd $side]]
+    set worst_path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+    if {$worst_path ne ""} {
+      puts "note: $mode at $corner, worst $check endpoint [get_full_name [get_property $worst_path endpoint]]"
+    }
+    set report [file join $::work ${check}_${mode}_$corner.rpt]
+    report_checks -path_delay $side -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report
+    lappend results ${check}_wns_${mode}_${corner}_ns $worst ${check}_tns_${mode}_${corner}_ns $total
+  }
+  return $results
 }
 
 if {[info exists ::env(FLAT_PREPARE)]} {
@@ -64,21 +70,25 @@ own_main flat_timing {
     lassign [own_copy $level $work] level_stage odb
     dict set databases $level $odb
     lappend stages $level_stage
-    puts "note: $level from its $level_stage database [file tail $odb]"
     own_child openroad $script [file join $work prepare_$level.log] [list FLAT_PREPARE [list $level $level_stage $odb]]
   }
   set stage [own_common_stage $stages]
   puts "note: every figure below is [own_label $stage]"
 
-  dict for {corner side} $corners {
-    foreach mode [dict keys [own_modes gme_top]] {
+  set modes [own_selected OWN_MODES [dict keys [own_modes gme_top]]]
+  foreach corner [own_selected OWN_CORNERS {slow fast}] {
+    foreach mode $modes {
       set log [file join $work ${mode}_$corner.log]
-      set results [own_child sta $script $log [list FLAT_SESSION [list $corner $side $mode $stage] FLAT_DATABASES $databases]]
-      if {[dict size $results] != 3} {
-        error "[file tail $log] gave [dict size $results] of 3 figures"
+      set results [own_child sta $script $log [list FLAT_SESSION [list $corner $mode $stage] FLAT_DATABASES $databases]]
+      set expected [expr {$stage eq "routed" ? 8 : 5}]
+      if {[dict size $results] != $expected} {
+        error "[file tail $log] gave [dict size $results] of $expected figures"
       }
       dict for {name value} $results {
         figure $name $value
+        if {[string match *annotated_drivers_* $name] && $value > 0} {
+          miss "$mode at $corner: $value drivers with loads lack parasitics ($name)"
+        }
         if {![string match *_wns_* $name]} {
           continue
         }
@@ -90,7 +100,9 @@ own_main flat_timing {
       }
     }
   }
-  if {$stage ne "routed"} {
+  if {$stage eq "routed"} {
+    puts "note: a net through a slice pin carries only its driving level's parasitics, so the other level's wire on it is missing"
+  } else {
     miss "the levels are not both routed, and flat timing signs off only on extracted parasitics"
   }
 }

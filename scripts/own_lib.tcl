@@ -48,31 +48,68 @@ proc own_results {level} {
   return [own_env $variable [file join $::own_root build flow results asap7 $level base]]
 }
 
-# Latest stage that a level has reached: routed, cts or placed
+# Stage of a flow database from its file name: routed, cts or placed
+proc own_stage_of {odb} {
+  switch -glob -- [file tail $odb] {
+    5_* - 6_* {return routed}
+    4_* {return cts}
+    3_* {return placed}
+  }
+  error "[file tail $odb] is not a placed, clock tree or routed database"
+}
+
+# Database of a level: OWN_DB_<LEVEL> if given, else OWN_STAGE (a stem such as
+# 6_final or 3_place) in the level's results, else the latest stage there
 proc own_stage {level} {
+  set given [own_env OWN_DB_[string toupper $level] ""]
+  if {$given ne ""} {
+    if {![file exists $given]} {
+      error "missing $given"
+    }
+    return [list [own_stage_of $given] [file normalize $given]]
+  }
   set results [own_results $level]
-  foreach {stage file} {routed 6_final.odb cts 4_cts.odb placed 3_place.odb} {
-    if {[file exists $results/$file]} {
-      return [list $stage $results/$file]
+  set wanted [own_env OWN_STAGE ""]
+  if {$wanted ne ""} {
+    set odb $results/[file rootname $wanted].odb
+    if {![file exists $odb]} {
+      error "$level has no [file tail $odb] in $results"
+    }
+    return [list [own_stage_of $odb] $odb]
+  }
+  foreach stem {6_final 4_cts 3_place} {
+    if {[file exists $results/$stem.odb]} {
+      return [list [own_stage_of $stem.odb] $results/$stem.odb]
     }
   }
   error "$level has no placed database in $results"
 }
 
-# The level's latest database, copied with its SDC and SPEF into the work folder,
-# so that a flow still running cannot change it under us
+# The level's database, copied with its SDC, netlist and SPEF into the work folder,
+# so that a flow still running cannot change it under us. The flow writes a
+# netlist and SPEF at its final stage alone.
 proc own_copy {level work} {
   lassign [own_stage $level] stage odb
   set target [file join $work $level]
   file delete -force $target
   file mkdir $target
   set stem [file rootname $odb]
-  foreach extension {.odb .sdc .spef} {
-    if {[file exists $stem$extension]} {
-      file copy -force $stem$extension $target
-    }
+  foreach file [glob -nocomplain $stem.odb $stem.sdc $stem.v $stem.spef $stem.*.spef] {
+    file copy -force $file $target
   }
+  set shown [string map [list $::own_root/ {}] $odb]
+  puts "note: $level from its $stage database $shown"
   return [list $stage [file join $target [file tail $odb]]]
+}
+
+# SPEF of one corner: STEM.CORNER.spef where the flow wrote one a corner, else
+# the one SPEF, since the kit has a single RC set for every corner
+proc own_spef {odb corner} {
+  set stem [file rootname $odb]
+  if {[file exists $stem.$corner.spef]} {
+    return $stem.$corner.spef
+  }
+  return $stem.spef
 }
 
 # Label that goes with every figure from a database before routing
@@ -140,6 +177,22 @@ proc own_modes {level} {
   return $modes
 }
 
+# Modes or corners that a run is limited to by OWN_MODES or OWN_CORNERS. A limited
+# run is a miss, so that it can never pass as a whole sign-off.
+proc own_selected {variable all} {
+  set wanted [own_env $variable ""]
+  if {$wanted eq ""} {
+    return $all
+  }
+  foreach name $wanted {
+    if {$name ni $all} {
+      error "$variable names $name, which is not one of $all"
+    }
+  }
+  miss "$variable limits the run to $wanted of $all"
+  return $wanted
+}
+
 # Reads one mode's SDC files at global level, as the sign-off sessions do
 proc own_read_mode {files} {
   foreach file $files {
@@ -161,6 +214,16 @@ proc own_ns {seconds} {
 # Netlist and parasitics of one level for a flat session: the flow's own SPEF
 # once routed, else wires estimated from the placement
 proc own_prepare {level stage odb} {
+  # Once routed, the flow's own netlist and SPEF are used as they are
+  set stem [file rootname $odb]
+  if {$stage eq "routed"} {
+    foreach extension {.v .spef} {
+      if {![file exists $stem$extension]} {
+        error "$level is routed, but [file tail $stem]$extension is missing beside [file tail $odb]"
+      }
+    }
+    return {}
+  }
   read_db $odb
   own_read_libraries slow
   if {$level eq "gme_top"} {
@@ -170,15 +233,8 @@ proc own_prepare {level stage odb} {
     }
     read_liberty $views
   }
-  set stem [file rootname $odb]
-  if {$stage eq "routed"} {
-    if {![file exists $stem.spef]} {
-      error "$level is routed, but [file tail $stem].spef is missing"
-    }
-  } else {
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    estimate_parasitics -placement -spef_file $stem.spef
-  }
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement -spef_file $stem.spef
 
   # Taps and fill are left out, since the timer has no Liberty for them
   set physical {}
@@ -204,12 +260,88 @@ proc own_link_flat {corner databases} {
   if {[llength $slices] != 4} {
     error "[llength $slices] instances of gme_slice in the top, 4 expected"
   }
-  set slice_spef [file rootname [dict get $databases gme_slice]].spef
+  set slice_spef [own_spef [dict get $databases gme_slice] $corner]
   foreach slice $slices {
     read_spef -path [get_full_name $slice] $slice_spef
   }
-  read_spef [file rootname [dict get $databases gme_top]].spef
+  read_spef [own_spef [dict get $databases gme_top] $corner]
   return $slices
+}
+
+# Drivers after read_spef whose nets have loads but no parasitics, or only some.
+# OpenSTA keeps one network a net, the driver's level, so a net that crosses a
+# slice pin lacks the other level's wire. Those are counted apart, and tree dummy
+# loads and other nets without a load are not counted.
+proc own_unannotated {file} {
+  report_parasitic_annotation -report_unannotated > $file
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set section ""
+  set missing 0
+  set partial 0
+  set boundary 0
+  set driver ""
+  set crossing 0
+  lappend lines "Found end"
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^  (\S+)$} $line -> load]} {
+      if {$section ne "partial" || $driver eq ""} {
+        error "unparsed line in [file tail $file]: $line"
+      }
+      if {[own_level_of $load] ne [own_level_of $driver]} {
+        set crossing 1
+      }
+      continue
+    }
+    if {$section eq "partial" && $driver ne "" && $crossing} {
+      incr boundary
+    } elseif {$section eq "partial" && $driver ne ""} {
+      incr partial
+    }
+    set driver ""
+    set crossing 0
+    if {[regexp {^Found [0-9]+ (partially )?unannotated drivers} $line -> partly]} {
+      set section [expr {$partly eq "" ? "none" : "partial"}]
+      continue
+    }
+    if {$line eq "Found end"} {
+      break
+    }
+    if {![regexp {^ (\S+)$} $line -> name] || $section eq ""} {
+      error "unparsed line in [file tail $file]: $line"
+    }
+    if {$section eq "partial"} {
+      set driver $name
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "no pin or port $name in [file tail $file]"
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr missing
+    }
+  }
+  if {$section eq ""} {
+    error "no annotation counts in [file tail $file]"
+  }
+  return [list $missing $partial $boundary]
+}
+
+# Slice instance that a flat pin name lies in, or gme_top
+proc own_level_of {name} {
+  if {[regexp {^(u_slice[0-9]+)/} $name -> slice]} {
+    return $slice
+  }
+  return gme_top
 }
 
 # Earliest stage of both levels
