@@ -126,8 +126,11 @@ export CLOCK_REGION_ROWS        = 60 120
 export CLOCK_NORTH_SPINE_UM     = 160
 
 # Timing repair from the tree on, under the flow SDC, whose free scan enable gives the shift
-# paths between chain neighbours their hold buffers too
+# paths between chain neighbours their hold buffers too. Nearly every chain hop needs one,
+# which stopped the repair at its default limit of 20% new buffers (RSZ-0060 after 7,847).
 export HOLD_SLACK_MARGIN        = 10
+export CTS_HOLD_CELLS           = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*
+export CTS_REPAIR_ARGS          = -max_buffer_percent 40
 
 # Final report
 export PRE_FINAL_REPORT_TCL     = $(FLOW_SCRIPTS)/upper_layer_rc.tcl

@@ -58,6 +58,11 @@ if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
   return
 }
 
+# The kit's hold cells delay a chain hop for less area than buffers, but the platform's
+# don't-use list bars them with the other xp cells
+if {[info exists ::env(CTS_HOLD_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(CTS_HOLD_CELLS)]
+}
 repair_timing_helper {*}[expr {[info exists ::env(CTS_REPAIR_ARGS)] ? $::env(CTS_REPAIR_ARGS) : ""}]
 detailed_placement
 check_placement -verbose
