@@ -736,6 +736,16 @@ port to any flop is split between the levels.
 Each slice trunk carries the slice's functional, capture and shift clocks over the same
 wires, so the budget holds in every mode.
 
+The top's own flops are clocked the same way. Each root drives spines of buffers every 60 um,
+one along the south strip and one up the west strip and along the north strip. The loads are
+grouped in 48 um columns and three bands (south of the slices, between them, north of them),
+plain flops apart from clock gates, and each group hangs on a tap buffer fed from the
+nearest spine node. A clock gate whose flops spread over several groups is cloned into each
+group with the same enables, so that no gated tree crosses the die. The tree builder makes
+only the trees below the taps and gates, and every tap, lockup and run RAM branch is then
+delayed to the slices' mean flop latency. The run records of the first full pass give the
+figures this reaches.
+
 Phase separation
 ----------------
 

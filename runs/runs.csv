@@ -18,3 +18,15 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,commit
 17,gme_top,clock tree (RSZ-0060 in hold repair),-395.7,,-248.3,,,,,uncommitted,09-top-clock-tree
 18,gme_slice,sign-off (26 passed; ir and record fail),+9.2,0,+0.6,0,0,,,9f774b1,signoff-02-slice
 19,gme_top,final (hold not repaired),-391.0,-8694.9,-308.2,0,0,55565,40173,a20f9d4,10-top-route
+20,gme_top,clock tree study (taps 96 um; port net given a tree),,,,,,,,uncommitted,11-top-clock-taps
+21,gme_top,clock tree study (taps 96 um; no port tree),,,,,,,,uncommitted,11-top-clock-taps
+22,gme_top,clock tree study (taps 96 um; 120 um spine steps),,,,,,,,uncommitted,11-top-clock-taps
+23,gme_top,clock tree study (taps 48 um; lockup taps; AO22x2 roots),,,,,,,,uncommitted,11-top-clock-taps
+24,gme_top,clock tree with repair under the flow SDC (new chain order),-102.4,-640.9,-2.1,,,,,uncommitted,11-top-clock-taps
+25,gme_slice,sign-off trial of the new grid (ir power routing drc macros placement slack),+0.7,0,+1.0,0,0,,26884,uncommitted,12-slice-grid
+26,both,make signoff from a clean checkout (stopped at the top's clock tree: RSZ-0060),,,,,,,,591f14e,13-make-signoff
+27,gme_slice,final (make signoff),+0.65,0,+0.98,0,0,3370,26884,bf1d957,13-make-signoff
+28,gme_slice,sign-off (SIGNOFF PASS),+0.65,0,+0.98,0,0,3370,26884,bf1d957,13-make-signoff
+29,gme_top,final (make signoff),-16.8,-21.6,-14.7,0,0,5593,36664,bf1d957,13-make-signoff
+30,gme_top,sign-off (FAIL; misses in signoff/pending),-17.9,,-14.7,0,,5593,36664,bf1d957,13-make-signoff
+31,both,own scripts on the routed levels (flat timing; clock; area; IR; shift simulation),-22.1,,-35.4,,,,,bf1d957,13-make-signoff

@@ -8,47 +8,51 @@ RAMs, issue stage, broadcast, drain, AHB-Lite registers and the clock and test c
 and a hardened slice, `gme_slice` (eight FP32 lanes and two ping-ponged banks of four 128x64
 RAMs), placed four times. Full scan runs with four staggered shift phases.
 
-![gme_top after placement](runs/gme_top_placed.png)
+![gme_top after routing](runs/gme_top_routed.png)
 
-The design is **not signed off**. Both levels are placed at 1.0 GHz. The slice is routed to
-GDS and its sign-off run passes 26 checks and fails static IR and the record check. The top
-is routed to GDS with no DRC violation, but its clock tree lands at about twice the 600 ps
-insertion limit and its hold is not repaired (runs/10-top-route.rst), so the top's tree and
-its sign-off are the open work.
+The design is **not signed off**. `make signoff` was run from a clean checkout (runs 26 to
+31, commits 591f14e and bf1d957, runs/13-make-signoff.rst). The slice gives **SIGNOFF PASS**
+(run 28). The top is routed to GDS with a clock tree of our own and hold repaired, and its
+sign-off and the project's own scripts still fail on the items in `signoff/pending`: timing
+in capture mode and on a few gate enables and chain hops, insertion and skew of the clock,
+static IR into the slices, and the scan inputs of slice 0, which the sign-off command cannot
+be told were rewired. The RTL is frozen at 93e14b6.
 
 ## Targets and results
 
-Figures name the run in `runs/runs.csv` and the commit whose files made it. Placed figures
-use ideal clocks and placement parasitics; RAM timing rests on typical-only views, so every
-figure through a RAM is an estimate.
+Figures name the run in `runs/runs.csv` and the commit whose files made it. Runs 27 to 31
+are the routed levels of `make signoff`, timed on extracted parasitics. RAM timing rests on
+typical-only views, so every figure through a RAM is an estimate.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0 GHz core, 800 MHz fabric | func setup at SS: slice +94.6 ps, top +1.5 ps (placed) | runs 11, 12, 27322da |
-| capture and shift modes | closed at both corners | slice met; top capture -140.9 ps at SS (placed), shift +379.4 ps | runs 11, 12, 27322da |
-| hold | closed, both corners | slice +2.3 ps, top -6.4 ps at FF (placed, before hold repair) | runs 11, 12, 27322da |
-| slice sign-off | SIGNOFF PASS | FAIL: 26 checks pass; setup +9.2 ps, hold +0.6 ps routed; ir and record fail | run 18, 9f774b1 |
-| slice static IR at 1.0x | 0.6% (0.75% at 1.25x) | 1.48% VDD, 1.10% VSS | run 18, 9f774b1 |
-| distinct rows | one beat per cycle | 1000 beats per 1000 cycles | bench test=sustained, 70d2292 |
-| duplicate rows | at most 5 cycles a beat | 4 cycles a beat | bench test=sustained, 70d2292 |
-| cells, slice | about 26,000, 8 macros | 22,073 synthesized with LANES = 8 (the most allowed) | run 11, 27322da |
-| cells, top own | about 16,000, 2 macros | 25,678 synthesized | run 12, 27322da |
-| slice utilization | 54% | 53.2% placed, 56.7% routed | runs 11 and 15, 9f774b1 |
-| channels between slices | at most 12 um | 10.8 um | run 12, 27322da |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | runs 11, 12, 27322da |
-| hold buffers | at most 10% of cell area | slice 6.5% routed; top not routed | run 15, 9f774b1 |
-| insertion, skew | 600 ps, 100 ps | not measured (no clock tree yet) | |
-| shift phase separation | at least 800 ps | not measured (no clock tree yet) | |
-| static IR at 1.25x | 3% per rail | not measured on a routed grid | |
-| mutants caught | 26 of 30, 14 of 20 | top 27 and 18, slice 29 and 17 | CI, 70d2292 |
+| clock | 1.0 GHz core, 800 MHz fabric | func setup at SS: slice +0.65 ps, top -17.9 ps (sign-off) | runs 28, 30, bf1d957 |
+| capture and shift modes | closed at both corners | slice met; top capture setup -133.2 ps, output -254.9 ps, hold -49.2 ps; shift hold -100.0 ps | runs 28, 30, bf1d957 |
+| hold | closed, both corners | slice +0.98 ps; top func -14.7 ps at FF | runs 28, 30, bf1d957 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 28, bf1d957 |
+| top sign-off | SIGNOFF PASS | FAIL, see `signoff/pending` | run 30, bf1d957 |
+| static IR at 1.25x | 3% per rail (slice 0.75%, top 2.25%) | functional peak: slice 0.37% VDD, 0.53% VSS; top 5.18%, 6.54%; both levels 5.55%, 7.07%. Shift: both levels 4.13%, 4.80%. Sign-off at 1.0x: slice 0.23%, top 5.53% and 4.86% | runs 28, 30, 31, bf1d957 |
+| core insertion | at most 600 ps | 666.1 ps at SS (trunk 416.5 ps, slice tree 240.8 ps) | run 31, bf1d957 |
+| skew | at most 100 ps | 125.3 ps at SS over the engine's flops; 645.9 ps with the controller's ten flops ahead of the root muxes | run 31, bf1d957 |
+| shift phase separation | at least 800 ps | 801.8 ps at SS, 885.9 ps at FF | run 31, bf1d957 |
+| distinct rows | one beat per cycle | 1000 beats per 1000 cycles | bench test=sustained, runs 28, 30 |
+| duplicate rows | at most 5 cycles a beat | 4 cycles a beat | bench test=sustained, runs 28, 30 |
+| cells, slice | about 26,000, 8 macros | 22,065 synthesized, 26,884 placed (LANES = 8, the most allowed) | run 27, bf1d957 |
+| cells, top own | about 16,000, 2 macros | 25,248 synthesized, 36,664 placed | run 29, bf1d957 |
+| slice utilization | 54% | 57.07% routed | run 27, bf1d957 |
+| channels between slices | at most 12 um | 10.8 um | run 31, bf1d957 |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 31, bf1d957 |
+| hold buffers | at most 10% of cell area | slice 7.72%, top 9.04% | run 31, bf1d957 |
+| mutants caught | 26 of 30, 14 of 20 | top 27 and 18, slice 29 and 17 | runs 28, 30, bf1d957 |
+| coverage | 90% of lines and branches | 100% and 100% | runs 28, 30, bf1d957 |
 
 ## Issues
 
 | issue | state |
 |---|---|
-| Trial netlist: specification, model, RTL, bench, constraints, both levels placed | closed by this landing |
+| Trial netlist: specification, model, RTL, bench, constraints, both levels placed | closed |
 | Cases from a second review of the plan | closed: each case is in doc/design_review.rst rows A to D with its test |
-| First full pass: scan chains, clock trees, routing, GDS, sign-off, RTL freeze | open: chains stitched and the slice routed with its views and sign-off run; the top's tree and route, its sign-off, `make signoff` and RTL freeze remain |
+| First full pass: scan chains, clock trees, routing, GDS, sign-off, RTL freeze | closed by this landing: both levels routed to GDS by `make signoff`, sign-off run in every mode at both levels with every miss in `signoff/pending`, RTL frozen at 93e14b6 |
 
 ## Using the repository
 
@@ -56,15 +60,22 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the slice's flow
-through global placement with its checks (`make flow-ci`, `make floorplan-check`,
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the slice's
+flow through global placement with its checks (`make flow-ci`, `make floorplan-check`,
 `make floorplan-check-cases`), `signoff run --early` on the placed slice and on the
 synthesized top, and the project's short checks (`tests/unit/fp32_add/run`,
-`tests/xcheck/run`, `tests/clocks/run`).
+`tests/xcheck/run`, `tests/clocks/run`). Coverage joined CI at RTL freeze.
 
-Other targets: `make model` runs the Murphi models (needs Debian's `rumur`), the
-`flow-slice-*` and `flow-top-*` targets of `flow/flow.mk` build each level by stage, and
-`make -f scripts/own.mk own-signoff` runs the project's own sign-off scripts.
+    make -j2 signoff
+
+rebuilds both levels from RTL to GDS (`flow/flow.mk`), runs `signoff` on the slice (beside
+the top's flow), then on the top, and then the project's own scripts on the routed levels
+(`make own-final`: flat timing, clock report, area report, IR of both workloads, the shift
+simulation and the clock-edge test). It takes about three and a half hours on 15 cores and
+fails at the end if any step failed. Other targets: `make model` runs the Murphi models
+(needs Debian's `rumur`), the `flow-slice-*` and `flow-top-*` targets build each level by
+stage, and `make -f scripts/own.mk own-cases-final` shows each own script failing on its bad
+case.
 
 Tools this project needs, all on the build machine: `signoff` (the project's sign-off
 command; only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7
