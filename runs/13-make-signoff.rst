@@ -66,6 +66,37 @@ SLVT                             none
 channels between slices          10.776 to 10.824 um
 ================================ ===========================================
 
+The top's sign-off ran in 50 min on 4 cores::
+
+    SIGNOFF FAIL gme_top (not signed off): 22 passed; failed: equiv, rtl, ir, drc, slack,
+    clocks, electrical
+
+Crossings, lvs and levels, which failed in the first run (runs/signoff-03-top.rst), now pass.
+The misses by class, each in ``signoff/pending`` with its figure:
+
+=============== ==================================================================== =================
+class           worst item                                                           cause
+=============== ==================================================================== =================
+timing, func    setup -17.9 ps (drain_tready to a drain gate clone's ENA); hold      gate clones
+                -14.7 ps at FF on a chain hop
+timing, capture setup -133.2 ps (ahb_hready to the read select), output -254.9 ps    AHB-Lite budgets
+                (ahb_hrdata), hold -49.2 ps on chain hops                            in capture
+timing, shift   hold -100.0 ps from scan_in into the first chain flops                port budget
+clocks          core_clk and test_clk reach 10 and 21 controller flops with no       no port tree
+                tree; one port register 69.1 ps from the mean
+electrical      slew 0.969 ns at the SE pins of drain gate clones, 474 pins over     gate clones
+                at SS; core_clk and test_clk with no port buffer
+static IR       5.53% VDD at u_slice1, 4.86% VSS at u_slice2 (limit 1.8%)            M7 straps
+drc             M4.W.3, 773 markers, most on the slices' RAM rows                    slice RAM grid
+equiv, rtl      the eight rewired scan inputs of u_slice0                            tool
+=============== ==================================================================== =================
+
+Most of these come from the new tree's first form. The clones took their gate's enable and
+scan-enable nets after placement's repair, so their far pins see long wires. The port nets
+lost the tree that used to buffer them. The slices now draw their own 75 mW each in the top's
+IR analysis, which the first run did not count, and it shows the top's grid too thin over
+them. The record check wrote the top's figures to runs/signoff.csv in this run.
+
 The project's own scripts
 -------------------------
 
@@ -88,8 +119,12 @@ clock_report                   insertion 666.1 ps (FF 395.1); skew 645.9 ps over
                                chain crossings 835.6 ps
 area_report                    slice utilization 57.07%; hold buffers slice 7.72%,    FAIL
                                top 9.04%; SLVT 0%; channels 10.8 um
+ir_report                      at 1.25x from the bumps, functional peak: slice 0.37%   FAIL
+                               VDD and 0.53% VSS, top 5.18% and 6.54%, both levels
+                               5.55% and 7.07% against 3%; worst shift quarter, both
+                               levels 4.13% and 4.80%
 shift simulation               every chain flushed in all four divider states          pass
                                (SCAN PASS); failed only on the committed chain map,
                                which this landing rewrites from these netlists
-clock edges                    every root, every divider start state                   pass
+clock edges                    every root, every divider start state (CI)             pass
 ============================== ====================================================== =======

@@ -1,0 +1,34 @@
+name,figure,value
+gme_slice,bench_distinct_beats_per_kcycle,1000
+gme_slice,bench_duplicate_cycles_per_beat,4
+gme_slice,bench_peak_end_ns,5020.5
+gme_slice,bench_peak_start_ns,4893.5
+gme_slice,cell_area_um2,3370.12
+gme_slice,core_area_um2,9940.64
+gme_slice,die_area_um2,10822
+gme_slice,excepted_endpoints,0
+gme_slice,exceptions,6
+gme_slice,hold_slack_ns,0.000978
+gme_slice,period_ns,1
+gme_slice,power_mw,74.9819
+gme_slice,setup_slack_ns,0.000652
+gme_slice,synth_cells,22065
+gme_slice,timed_endpoints,21308
+gme_slice,wire_length_um,142735
+gme_top,bench_distinct_beats_per_kcycle,1000
+gme_top,bench_duplicate_cycles_per_beat,4
+gme_top,bench_peak_end_ns,5020.5
+gme_top,bench_peak_start_ns,4893.5
+gme_top,cell_area_um2,5592.98
+gme_top,core_area_um2,101049
+gme_top,die_area_um2,104297
+gme_top,excepted_endpoints,21774
+gme_top,exceptions,29
+gme_top,hold_slack_ns,-0.100036
+gme_top,max_delays_ns,7.48
+gme_top,period_ns,1
+gme_top,power_mw,338.07
+gme_top,setup_slack_ns,-0.254854
+gme_top,synth_cells,25248
+gme_top,timed_endpoints,66132
+gme_top,wire_length_um,639857

@@ -44,7 +44,7 @@ typical-only views, so every figure through a RAM is an estimate.
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 31, bf1d957 |
 | hold buffers | at most 10% of cell area | slice 7.72%, top 9.04% | run 31, bf1d957 |
 | mutants caught | 26 of 30, 14 of 20 | top 27 and 18, slice 29 and 17 | runs 28, 30, bf1d957 |
-| coverage | 90% of lines and branches | 100% and 100% | runs 28, 30, bf1d957 |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.1% and 99.4% | runs 28, 30, bf1d957 |
 
 ## Issues
 
