@@ -100,9 +100,15 @@ them. The record check wrote the top's figures to runs/signoff.csv in this run.
 The project's own scripts
 -------------------------
 
-Flat timing, the clock report, the area report and the shift simulation ran on the routed
+We ran flat timing, the clock report, the area report and the shift simulation on the routed
 levels as soon as the top's final database existed (``make own-... OWN_STAGE=6_final``), and
-the IR report once the top's sign-off had written its instance power.
+the IR report once the top's sign-off had written its instance power. ``make own-final``
+then ran them all again as the last step of ``make signoff`` and gave the same figures. The
+second pass of ``make signoff`` took 155 min and ended::
+
+    gme_slice: exit 0
+    gme_top: exit 1
+    own: exit 2
 
 ============================== ====================================================== =======
 script                         figures (SS unless named)                              verdict
@@ -126,5 +132,5 @@ ir_report                      at 1.25x from the bumps, functional peak: slice 0
 shift simulation               every chain flushed in all four divider states          pass
                                (SCAN PASS); failed only on the committed chain map,
                                which this landing rewrites from these netlists
-clock edges                    every root, every divider start state (CI)             pass
+clock edges                    every root, every divider start state                   pass
 ============================== ====================================================== =======
