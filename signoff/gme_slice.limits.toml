@@ -44,3 +44,11 @@ name = "*"
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.120]
+
+# Outline at RTL freeze: 54% utilization of the slice's core gives a die of
+# about 112.5 x 101.5 um (11,400 um2); the bounds are 52.5% to 55.6% at the
+# cell and macro area of the frozen RTL's routed slice (5,673 um2).
+[[goal]]
+figure = "die_area_um2"
+min = 11100
+max = 11700

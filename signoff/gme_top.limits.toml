@@ -102,3 +102,10 @@ min = 1000
 [[goal]]
 figure = "bench_duplicate_cycles_per_beat"
 max = 5
+
+# Outline at RTL freeze: four slices at 54% utilization in a row with plain
+# channels of at most 12 um, the west region and the north and south strips
+# give about 587 x 184 um (108,000 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 110000
