@@ -1,20 +1,20 @@
 name,figure,value
 gme_slice,bench_distinct_beats_per_kcycle,1000
 gme_slice,bench_duplicate_cycles_per_beat,4
-gme_slice,bench_peak_end_ns,5020.5
-gme_slice,bench_peak_start_ns,4893.5
-gme_slice,cell_area_um2,3370.12
-gme_slice,core_area_um2,9940.64
-gme_slice,die_area_um2,10822
+gme_slice,bench_peak_end_ns,5041.5
+gme_slice,bench_peak_start_ns,4914.5
+gme_slice,cell_area_um2,3338.28
+gme_slice,core_area_um2,10508.7
+gme_slice,die_area_um2,11413.3
 gme_slice,excepted_endpoints,0
 gme_slice,exceptions,6
-gme_slice,hold_slack_ns,0.000978
+gme_slice,hold_slack_ns,0.002184
 gme_slice,period_ns,1
-gme_slice,power_mw,74.9819
-gme_slice,setup_slack_ns,0.000652
+gme_slice,power_mw,74.8463
+gme_slice,setup_slack_ns,0.011872
 gme_slice,synth_cells,22065
 gme_slice,timed_endpoints,21308
-gme_slice,wire_length_um,142735
+gme_slice,wire_length_um,143137
 gme_top,bench_distinct_beats_per_kcycle,1000
 gme_top,bench_duplicate_cycles_per_beat,4
 gme_top,bench_peak_end_ns,5020.5

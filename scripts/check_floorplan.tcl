@@ -60,7 +60,7 @@ set failures 0
 set settings [read_settings $::env(FLOORPLAN_SETTINGS)]
 set required {DESIGN_NAME MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V MACRO_HALO_UM SCAN_ENABLE_NET SCAN_CHAINS}
 if {[dict exists $settings DESIGN_NAME] && [dict get $settings DESIGN_NAME] eq "gme_slice"} {
-  lappend required TARGET_UTILIZATION RAM_CHANNEL_UM
+  lappend required TARGET_UTILIZATION RAM_CHANNEL_UM ROUTE_GROWTH
 }
 foreach name $required {
   if {![dict exists $settings $name]} {
@@ -105,18 +105,33 @@ foreach net [$block getNets] {
   }
 }
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core. The target holds for the routed
+# level, so a placed level is judged with the growth of its cells up to routing.
 set cell_area 0.0
+set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER}} { continue }
   if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} { continue }
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master getType] eq "BLOCK"} { lappend macros $inst }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "BLOCK"} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set growth [expr {$routed || ![dict exists $settings ROUTE_GROWTH] ? 1.0 : [dict get $settings ROUTE_GROWTH]}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * $cell_area / $core_area}]
+set utilization [expr {100.0 * ($cell_area * $growth + $macro_area) / $core_area}]
 if {$design eq "gme_slice"} {
   if {[dict get $settings TARGET_UTILIZATION] != 54} {
     fail "utilization: TARGET_UTILIZATION is [dict get $settings TARGET_UTILIZATION], the slice target is 54"
@@ -125,7 +140,8 @@ if {$design eq "gme_slice"} {
     fail [format "utilization: %.1f%% is outside 54 +-2%%" $utilization]
   }
 }
-puts [format "utilization %.1f%% (%.0f of %.0f um2)" $utilization $cell_area $core_area]
+puts [format "utilization %.1f%% (%.0f um2 of cells at %.3f times, %.0f of macros, %.0f of core)" \
+  $utilization $cell_area $growth $macro_area $core_area]
 
 # Macros: orientation, keep-out rows and cells
 set halo [dict get $settings MACRO_HALO_UM]

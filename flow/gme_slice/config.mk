@@ -35,12 +35,15 @@ export ADDER_MAP_FILE          =
 export ABC_AREA                = 0
 
 # Floorplan. The core is four column groups of 26.3 um wide (1948 sites), each two RAMs of
-# 8.36 um around an 8.64 um channel. Its height follows from the utilization, with 2% on the
-# synthesized cells for what placement and repair add.
+# 8.36 um around an 8.64 um channel. Its height follows from the utilization. Placement, the
+# tree and hold repair grew the synthesized and scan-swapped cells by 15% up to routing, taps
+# included, so the outline allows 12% on them.
 export SLICE_WIDTH         = 105.192
 export CORE_MARGIN_UM      = 2.16
 export TARGET_UTILIZATION  = 54
-export PLACE_GROWTH        = 1.02
+export PLACE_GROWTH        = 1.12
+# The placed cells grew by 11.7% up to routing in run 33, tree and hold buffers included
+export ROUTE_GROWTH        = 1.12
 export RAM_CHANNEL_UM      = 8.64
 export RAM_NAME_REGEX      = u_bank([01])/u_ram([0-3])/u_ram
 export RAM_NAME_ORDER      = bank macro
@@ -53,6 +56,9 @@ export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
 export SCAN_ENABLE_NET     = scan_en
 export PDN_TCL             = $(FLOW_SCRIPTS)/slice_pdn.tcl
+# The abstract gives each M6 supply strap as one pin shape over each column group
+export SLICE_PIN_PIECES    = 4
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/m4_landings.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -63,7 +63,7 @@ set ram_offset [expr {($ram_width - ($ram_pairs - 1) * $ram_pitch - 2 * $strap_w
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid rams -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $ram_pitch -offset $ram_offset
-add_pdn_connect -grid rams -layers {M4 M5}
+
 add_pdn_connect -grid rams -layers {M5 M6}
 
 puts [format "Slice grid: core M5 pairs at %.3f um from offset %.3f, RAM pairs at %.3f from %.3f" \
