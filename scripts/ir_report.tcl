@@ -168,7 +168,7 @@ proc solve_session {level workload odb} {
 
 # Feed points of the bumps, from the flow's power.sources, as PDNSim source files
 proc bump_sources {} {
-  set path [own_env IR_BUMP_FILE [file join $::own_root build flow gme_top.power_sources.toml]]
+  set path [own_env IR_BUMP_FILE [file join $::own_root signoff gme_top.power_sources.toml]]
   if {![file exists $path]} {
     error "missing bump file $path"
   }

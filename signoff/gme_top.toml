@@ -1,4 +1,4 @@
-include = "signoff/gme_top.limits.toml"
+include = ["signoff/gme_top.limits.toml", "signoff/gme_top.power_sources.toml"]
 design = "designs/gme_top.json"
 
 [files]
@@ -67,6 +67,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are put in by the flow after synthesis"
+
+[[inserted]]
+hold = { "u_slice0/scan_in" = 0 }
+stage = "layout"
+reason = "the flow feeds u_slice0's scan inputs from the end of the top's own chain segment instead of the scan_in port, and the slice reads them only in shift, as its own equiv and rtl prove with scan_in left free"
 
 # Structure
 [[allow]]

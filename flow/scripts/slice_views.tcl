@@ -37,6 +37,36 @@ write_timing_model -library_name gme_slice_$view_corner -cell_name gme_slice $::
 if {$view_corner eq "slow"} {
   set lef $::env(VIEW_DIR)/gme_slice.lef
   write_abstract_lef -bloat_occupied_layers $lef.new
+
+  # Supply pins in four pieces, one over each column group. Static IR at the top takes a
+  # block's current in at the middle of each pin shape, and the slice draws it all along
+  # its M6 straps, so one shape a strap put 6.6 mA on a single point of each.
+  set pieces $::env(SLICE_PIN_PIECES)
+  set file [open $lef.new]
+  set text [read $file]
+  close $file
+  set out {}
+  set supply 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line]} {
+      set supply 1
+    } elseif {[regexp {^\s*END (VDD|VSS)\s*$} $line]} {
+      set supply 0
+    }
+    if {$supply && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      set step [expr {($x1 - $x0) / $pieces}]
+      for {set piece 0} {$piece < $pieces} {incr piece} {
+        set left [expr {$x0 + $piece * $step}]
+        set right [expr {$piece == $pieces - 1 ? $x1 : $x0 + ($piece + 1) * $step}]
+        lappend out [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y0 $right $y1]
+      }
+      continue
+    }
+    lappend out $line
+  }
+  set file [open $lef.new w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
   if {[file exists $lef] && [exec cat $lef] eq [exec cat $lef.new]} {
     file delete $lef.new
   } else {
