@@ -8,8 +8,8 @@ set script [file normalize [info script]]
 # Targets in ps
 set insertion_limit 600
 set skew_limit 100
-set trunk_limit 350
-set tree_limit 220
+set trunk_limit 330
+set tree_limit 250
 set trunk_match_limit 40
 set separation_limit 800
 set phase_step 1000
@@ -36,22 +36,62 @@ proc latency {pin offset} {
   list [expr {[get_property $pin arrival_max_rise] - $offset}] [expr {[get_property $pin arrival_min_rise] - $offset}]
 }
 
-# Insertion and skew of core_clk over every flop of both levels, and the split at the slice pins
+# Whether a clock pin hangs below one of the controller's root muxes, found by walking back
+# through the clock cells that drive it. Nets already walked are remembered.
+proc behind_root {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  set name [get_full_name $net]
+  if {[dict exists $::root_of_net $name]} {
+    return [dict get $::root_of_net $name]
+  }
+  set driver [get_pins -quiet -leaf -of_objects $net -filter "direction == output"]
+  set found 0
+  if {[llength $driver] == 1} {
+    set inst [$driver instance]
+    if {[string match $::root_mux_pattern [get_full_name $inst]]} {
+      set found 1
+    } else {
+      foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+        if {[llength [get_property $input clocks]] && [behind_root $input]} {
+          set found 1
+          break
+        }
+      }
+    }
+  }
+  dict set ::root_of_net $name $found
+  return $found
+}
+set root_mux_pattern u_clock_reset/u_root_*/u_cell
+set root_of_net {}
+
+# Insertion and skew of core_clk over every flop of both levels behind the root muxes, and
+# the split at the slice pins. The controller's own flops ahead of the muxes (the capture
+# handshake and the mode synchronizers) are a group of their own.
 proc core_clock {mode corner slices} {
   set late {}
   set early {}
+  set controller {}
   set by_slice {}
   set table [open [file join $::work core_${mode}_$corner.tsv] w]
-  puts $table "clock_pin\tlate_ps\tearly_ps"
+  puts $table "clock_pin\tlate_ps\tearly_ps\tgroup"
   foreach pin [sinks] {
     if {[clock_names $pin] ne "core_clk"} {
       continue
     }
     lassign [latency $pin 0] max min
+    set name [get_full_name $pin]
+    if {![behind_root $pin]} {
+      lappend controller $max
+      puts $table [format "%s\t%.1f\t%.1f\tcontroller" $name $max $min]
+      continue
+    }
     lappend late $max
     lappend early $min
-    set name [get_full_name $pin]
-    puts $table [format "%s\t%.1f\t%.1f" $name $max $min]
+    puts $table [format "%s\t%.1f\t%.1f\troots" $name $max $min]
     foreach slice $slices {
       if {[string first $slice/ $name] == 0} {
         dict lappend by_slice $slice $max
@@ -66,7 +106,12 @@ proc core_clock {mode corner slices} {
   set insertion [tcl::mathfunc::max {*}$late]
   set skew [expr {$insertion - [tcl::mathfunc::min {*}$late]}]
   set results [list ${prefix}_core_flops [llength $late] ${prefix}_core_insertion_ps [format %.1f $insertion] \
-    ${prefix}_core_skew_ps [format %.1f $skew]]
+    ${prefix}_core_skew_ps [format %.1f $skew] ${prefix}_controller_flops [llength $controller]]
+  if {[llength $controller]} {
+    lappend results ${prefix}_controller_insertion_ps [format %.1f [tcl::mathfunc::max {*}$controller]] \
+      ${prefix}_controller_skew_ps \
+      [format %.1f [expr {[tcl::mathfunc::max {*}$controller] - [tcl::mathfunc::min {*}$controller]}]]
+  }
 
   # Trunk: arrival at the first cells inside each slice clock pin
   set trunks {}

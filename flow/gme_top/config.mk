@@ -68,7 +68,7 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL        = $(FLOW_SCRIPTS)/top_bumps.tcl
 export BUMP_PITCH_UM       = 50
 export BUMP_PAD_UM         = 16
-export BUMP_FILE           = $(PROJECT_ROOT)/build/flow/gme_top.power_sources.toml
+export BUMP_FILE           = $(PROJECT_ROOT)/signoff/gme_top.power_sources.toml
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -102,7 +102,14 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 export POST_CTS_TCL             = $(FLOW_SCRIPTS)/clock_repair.tcl
 export CLOCK_TRUNK_TCL          = $(FLOW_SCRIPTS)/top_trunks.tcl
 export TRUNK_BUFFER             = BUFx12f_ASAP7_75t_L
-export TRUNK_STEP_UM            = 60
+# A BUFx12f stage costs about 16 ps of its own and its 60 um of wire about 6 ps, so stages of
+# 120 um take the far slice through half as many cells for about 7 ps more wire a stage.
+export TRUNK_STEP_UM            = 120
+# Routed trunk and spine wires of run 29 read 20.6 ohm/um and 0.095 fF/um (44 nets of 47 to
+# 60 um, pin load taken off), about half the capacitance of the M5 estimate. With the M5
+# figures the near slices were padded to a far trunk that came out 18 ps faster once routed,
+# and landed 56 ps after it.
+export CLOCK_WIRE_RC            = 0.0206 0.095
 export CLOCK_DELAY_BUFFER       = BUFx2_ASAP7_75t_L
 export CLOCK_TOLERANCE_PS       = 8
 export CLOCK_PAD_MIN_GAIN_PS    = 16
@@ -120,6 +127,7 @@ export CTS_CASE_ANALYSIS        = test_mode 0
 export CLOCK_TAPS_TCL           = $(FLOW_SCRIPTS)/top_taps.tcl
 export CLOCK_TAP_ROOTS          = clk_core core_clk clk_fab fab_clk clk_slice* core_clk
 export CLOCK_TAP_BUFFER         = BUFx12f_ASAP7_75t_L
+export CLOCK_PORT_BUFFERS       = core_clk test_clk
 export CLOCK_GATE_MASTERS       = ICGx*_ASAP7_75t_*
 export CLOCK_REGION_UM          = 48
 export CLOCK_REGION_ROWS        = 60 120
@@ -131,6 +139,9 @@ export CLOCK_NORTH_SPINE_UM     = 160
 export HOLD_SLACK_MARGIN        = 10
 export CTS_HOLD_CELLS           = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*
 export CTS_REPAIR_ARGS          = -max_buffer_percent 40
+
+# Global route repairs setup only, since its clock wire figures differ from the tree step's
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/grt_repair.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL     = $(FLOW_SCRIPTS)/upper_layer_rc.tcl

@@ -2,6 +2,19 @@
 
 source /opt/signoff/sdc.tcl
 
+# Macro boxes grown by a halo, where no clock buffer may stand
+proc macro_boxes {halo} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
 proc driver_place {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [centre_of $iterm] }
@@ -67,14 +80,12 @@ proc sinks_below {loads} {
   return $sinks
 }
 
-# Mean rising latency of the sinks at the slow corner, in ps. A large group is sampled
-# at about 200 sinks, since each measurement times the whole level again.
-proc mean_latency {sinks clock} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+# Mean rising latency of some sinks at the slow corner, in ps, from the last timing update.
+# A large group is sampled, since every sink costs a lookup.
+proc sampled_latency {sinks clock samples} {
   set total 0.0
   set count 0
-  set stride [expr {max(1, [llength $sinks] / 200)}]
+  set stride [expr {max(1, [llength $sinks] / $samples)}]
   set seen 0
   foreach name $sinks {
     if {[incr seen] % $stride} { continue }
@@ -88,6 +99,13 @@ proc mean_latency {sinks clock} {
     utl::error FLW 962 "No $clock latency at [lindex $sinks 0] and the other sinks."
   }
   return [expr {$total / $count * 1e12}]
+}
+
+# Mean latency after a fresh timing update, at about 200 sinks
+proc mean_latency {sinks clock} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  return [sampled_latency $sinks $clock 200]
 }
 
 # Delay buffers ahead of the loads until their sinks reach the target. Each round
@@ -127,27 +145,7 @@ proc pad_to {label net loads sinks clock target} {
 proc tap_latencies {taps sink_lists} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set result {}
-  foreach tap $taps sinks $sink_lists {
-    set clock [lindex $tap 2]
-    set total 0.0
-    set count 0
-    set stride [expr {max(1, [llength $sinks] / 100)}]
-    set seen 0
-    foreach name $sinks {
-      if {[incr seen] % $stride} { continue }
-      set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
-      if {[dict exists $times $clock slow]} {
-        set total [expr {$total + [dict get $times $clock slow]}]
-        incr count
-      }
-    }
-    if {$count == 0} {
-      utl::error FLW 966 "No $clock latency below tap [lindex $tap 0]."
-    }
-    lappend result [expr {$total / $count * 1e12}]
-  }
-  return $result
+  lmap tap $taps sinks $sink_lists {sampled_latency $sinks [lindex $tap 2] 100}
 }
 
 # Delay cells ahead of every tap at once, a few rounds, each putting in most of what is

@@ -1,8 +1,14 @@
 # Clock tree preparation
 
 # The platform's clock wire is 51 ohm/um, a mix of low layers. The tree is
-# routed mostly on M5 (19 ohm/um), so the builder sizes it on M5.
-set_wire_rc -clock -layer M5
+# routed mostly on M5 (19 ohm/um), so the builder sizes it on M5, unless the
+# level gives its own figures measured on its routed clock wires.
+if {[info exists ::env(CLOCK_WIRE_RC)]} {
+  lassign $::env(CLOCK_WIRE_RC) resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+} else {
+  set_wire_rc -clock -layer M5
+}
 
 # RAM clock pins come off the tree here, because the builder would give the
 # macros a tree of their own that lands well before the flops. The repair hook

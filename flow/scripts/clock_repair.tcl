@@ -41,6 +41,23 @@ dict for {inst pins} $rams {
     [dict get $targets [dict get $ram_roots $inst]]
 }
 
+# Clock gate clones took their gates' enable nets, so those nets are repaired again. The
+# tree was built with test_mode held at 0, which also holds scan_en_int and so every scan
+# enable at 0, and repair_design skips a constant net. It therefore runs with test_mode
+# free, and the timing repair below again with test_mode at 0, as the tree was built.
+if {[info exists ::env(CTS_CASE_ANALYSIS)]} {
+  foreach {port value} $::env(CTS_CASE_ANALYSIS) {
+    unset_case_analysis [get_ports $port]
+  }
+}
+estimate_parasitics -placement
+repair_design
+if {[info exists ::env(CTS_CASE_ANALYSIS)]} {
+  foreach {port value} $::env(CTS_CASE_ANALYSIS) {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -63,7 +80,16 @@ if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
 if {[info exists ::env(CTS_HOLD_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(CTS_HOLD_CELLS)]
 }
-repair_timing_helper {*}[expr {[info exists ::env(CTS_REPAIR_ARGS)] ? $::env(CTS_REPAIR_ARGS) : ""}]
+set repair_args [expr {[info exists ::env(CTS_REPAIR_ARGS)] ? $::env(CTS_REPAIR_ARGS) : ""}]
+
+# With the sign-off modes repaired after this step, one session a mode (mode_repair.tcl),
+# the flow SDC repairs only setup here. Hold is then bought against the modes and corners
+# as sign-off times them, not against every clock at once.
+if {[info exists ::env(CTS_MODE_REPAIR)] && $::env(CTS_MODE_REPAIR)} {
+  repair_timing_helper -setup {*}$repair_args
+} else {
+  repair_timing_helper {*}$repair_args
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -15,14 +15,7 @@ set step [expr {round($::env(TRUNK_STEP_UM) * $dbu)}]
 set halo [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
 
 # Macro boxes with their halos, where no clock buffer may stand
-set ::tap_blocked {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set box [$inst getBBox]
-    lappend ::tap_blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
+set ::tap_blocked [macro_boxes $halo]
 
 proc free_point {x y} {
   foreach box $::tap_blocked {
@@ -81,6 +74,18 @@ proc gate_output_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
   }
+}
+
+# Port buffers. The clock ports drive the root muxes and a few controller flops, and the
+# placement repair leaves clock ports alone, so each gets one buffer at its pin.
+foreach port $::env(CLOCK_PORT_BUFFERS) {
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  lassign [driver_place $net] x y
+  lassign $core_box x0 y0 x1 y1
+  lassign [free_point [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]] x y
+  insert_clock_buffer $tap_master ${port}_port $net $loads $x $y
+  utl::info FLW 973 "$port: port buffer drives [llength $loads] loads."
 }
 
 set ::clock_taps {}
@@ -238,8 +243,19 @@ foreach {root clock} $tap_roots {
       $load connect $tap_net
     }
     lappend ::clock_tree_nets $tap_net
-    set tap_input [input_of [$block findInst "${root_label}_tap_$group"]]
-    lappend ::clock_taps [list "${root_label}_tap_$group" $tap_input $clock]
+
+    # A tap of flops is delayed as a whole. Behind a tap of gates each gate is delayed on its
+    # own, since the trees below the gates differ in depth and one tap's delay left the
+    # deepest 80 ps after the rest.
+    if {[string match *_gates $group]} {
+      foreach load $loads {
+        set gate_label [string map {\\ "" / _ \[ _ \] _ . _} [[$load getInst] getName]]
+        lappend ::clock_taps [list "${root_label}_tap_${group}_$gate_label" $load $clock]
+      }
+    } else {
+      set tap_input [input_of [$block findInst "${root_label}_tap_$group"]]
+      lappend ::clock_taps [list "${root_label}_tap_$group" $tap_input $clock]
+    }
     utl::info FLW 971 [format "%s tap %s: %d loads, %s spine node at %.0f um, %d chain buffers over %.0f um." \
       $root_name $group [llength $loads] $spine [expr {double($node_x) / $dbu}] $stages [expr {double($length) / $dbu}]]
   }

@@ -11,15 +11,8 @@ set halo [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
 source [file dirname [info script]]/clock_balance.tcl
 set_propagated_clock [all_clocks]
 
-# Macro boxes with their halos, where no trunk buffer may stand
-set ::blocked {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set box [$inst getBBox]
-    lappend ::blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
+# Macro boxes with their halos, where no clock buffer may stand
+set ::blocked [macro_boxes $halo]
 
 proc free_x {x y} {
   foreach box $::blocked {
