@@ -151,3 +151,88 @@ the RAM read path, a three-stage FP32 add at SS, and the IR split adding to 3.0%
 One point was left open. The north and south strips carry about 800 and 770 wires at their
 busiest cuts, which leaves under 10 um of the height spare (*Specification*, section Strips
 and channels). The strips are sized again from the first placement.
+
+AHB-Lite wait state
+===================
+
+The AHB-Lite slave was changed after the RTL freeze so that every transfer gets one wait
+state (*Specification*, section RTL freeze). The change was reviewed in the same way, from the
+requirements and the changed text of *Interface* (section AHB-Lite transfers and the ``ahb_*``
+port rows) and *Specification* (sections Resets and RTL freeze). The RTL and the bench were
+not read. Edges are numbered as in *Interface*, section AHB-Lite transfers, so the address
+phase is taken at edge 0 and edge R is the edge at which the slave leaves fabric reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - A fabric reset asserted in cycle 3 of an ERROR forces ``ahb_hreadyout`` and
+       ``ahb_hresp`` low. The master has seen ``ahb_hresp`` high with ``ahb_hready`` low at
+       edge 2, and now sees both low at edge 3, although AHB-Lite requires the next cycle to
+       end the transfer with ``ahb_hresp`` still high. After the reset it sees the first ERROR
+       cycle again at edge R+1. An assertion late in cycle 2, too late for the forced levels
+       to reach edge 2, gives the same sequence, and so does a second reset asserted in cycle
+       R+2 of the ERROR that follows a reset.
+     - minor
+     - Documented as a departure from AHB-Lite, with the RTL unchanged. *Interface*, section
+       AHB-Lite transfers, and *Integration*, sections Resets and Register bus, state it and
+       require the fabric to assert ``fab_rst_n`` only while the bus is idle towards the
+       engine or together with the bus's own reset.
+     - bench ``ahb``: fabric reset asserted in cycle 3 of an ERROR, with both outputs low
+       until edge R and the whole ERROR in cycles R+1 and R+2 (RTL)
+   * - 12
+     - A transfer taken at edge R-1 or R, after ``fab_rst_n`` has risen, for example while
+       another slave drives ``ahb_hready`` high. *Interface* gives the ERROR after reset to a
+       transfer taken "while the reset was asserted" or under way when it asserted, and
+       serves transfers from edge R+1 on, so read alone it covers neither of these two.
+       *Specification*, section Resets, counts them as taken during the reset.
+     - minor
+     - Reworded. *Interface*, section AHB-Lite transfers, gives the ERROR to a transfer taken
+       at any edge from the fall of ``fab_rst_n`` up to and including edge R, with edges R-1
+       and R as the examples. Its response table and section Ports in reset say the same.
+     - bench: address phases taken at edge R-1 and at edge R each see ``ahb_hreadyout`` low
+       and ``ahb_hresp`` high in cycle R+1 and both high in cycle R+2, and one taken at edge
+       R+1 gets OKAY after one wait state (RTL)
+   * - 13
+     - ``fab_rst_n`` driven by the bus's own reset, which no document rules out. The engine
+       then holds ``ahb_hreadyout`` low through every bus reset, while the AMBA 3 AHB-Lite
+       Protocol Specification (section Reset) requires every slave to keep HREADYOUT high
+       during reset. A protocol checker at the engine's port fails in each reset.
+     - minor
+     - Documented as a departure from AHB-Lite, with the RTL unchanged. *Integration*,
+       section Register bus, allows ``fab_rst_n`` to be the bus reset only if the bus
+       multiplexer does not select the engine's response while the bus is in reset, and
+       tells a protocol checker at the port to leave HREADYOUT unchecked during a fabric
+       reset.
+     - bench: ``ahb_hreadyout`` in every cycle of a fabric reset with and without a data
+       phase held, as the chosen fix states (RTL)
+   * - 14
+     - An AHB-Lite access while ``test_mode`` is high. The reset gate is off in test mode and
+       the response flops are scan flops, so ``ahb_hreadyout`` and ``ahb_hresp`` follow the
+       scan data. *Interface* does not say so, nor that the fabric must leave the engine
+       unselected, so a bus left running in scan test with its multiplexer on the engine
+       sees wait states and ERRORs that no transfer caused. No transfer in capture mode is
+       defined either, which is correct because ``fab_clk`` is not used in test mode.
+     - minor
+     - Documented. *Interface*, section Test ports, states that no transfer is served while
+       ``test_mode`` is high, that the AHB-Lite outputs then follow the scan data, and that
+       the fabric must leave the engine unselected until ``test_mode`` is low again.
+     - no test, because the statement only limits use
+
+We also worked the following cases through the changed text and found them consistent:
+a write of ``SCRATCH`` followed at once by a read of it (new value) and a read followed by a
+write (old value), two writes in a row, the next address phase presented in the wait state
+and in the first ERROR cycle (taken only at the edge that ends the transfer), a transfer to
+another slave that holds ``ahb_hready`` low and one with ``ahb_hsel`` low, IDLE and BUSY with
+no wait state, each refused transfer (size, alignment, unmapped address, write to a read-only
+register) with OKAY in its wait state and then the two-cycle ERROR, a fabric reset asserted in
+cycle 1 or 2 of an OKAY transfer and early in cycle 1 or 2 of an ERROR, a reset released with
+no transfer pending, the first transfer after reset at edge R+1, and ``ahb_hrdata`` valid only
+in a cycle with ``ahb_hreadyout`` high. A write that lands at edge 1 and is then cut by a reset
+in cycle 2 has no lasting effect, because the reset clears every writable register.

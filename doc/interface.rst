@@ -119,17 +119,18 @@ or static as stated.
      - in
      - 1
      - ``fab_clk``
-     - Slave select.
+     - Slave select. Taken with ``ahb_htrans[1]`` at each edge where ``ahb_hready`` is high.
    * - ``ahb_hwrite``
      - in
      - 1
      - ``fab_clk``
-     - Write (1) or read (0).
+     - Write (1) or read (0). Registered at the pin with ``ahb_haddr`` and ``ahb_hsize``.
    * - ``ahb_hready``
      - in
      - 1
      - ``fab_clk``
      - Bus HREADY. It comes from the bus multiplexer and can be driven by another slave.
+       No address phase is taken at an edge where it is low.
    * - ``ahb_haddr``
      - in
      - 12
@@ -139,7 +140,7 @@ or static as stated.
      - in
      - 2
      - ``fab_clk``
-     - Transfer type.
+     - Transfer type. Only bit 1 is read, so SEQ is taken like NONSEQ and BUSY like IDLE.
    * - ``ahb_hsize``
      - in
      - 3
@@ -149,22 +150,24 @@ or static as stated.
      - in
      - 32
      - ``fab_clk``
-     - Write data.
+     - Write data, taken at the end of the transfer's wait state.
    * - ``ahb_hrdata``
      - out
      - 32
      - ``fab_clk``
-     - Read data.
+     - Read data, driven from a register. Valid in the last cycle of an OKAY read.
    * - ``ahb_hreadyout``
      - out
      - 1
      - ``fab_clk``
-     - The engine's HREADYOUT.
+     - The engine's HREADYOUT, driven from a register and forced low during fabric reset.
+       Low in the wait state of each transfer and in the first cycle of an ERROR.
    * - ``ahb_hresp``
      - out
      - 1
      - ``fab_clk``
-     - The engine's HRESP (0 OKAY, 1 ERROR).
+     - The engine's HRESP (0 OKAY, 1 ERROR), driven from a register and forced low during
+       fabric reset.
    * - ``test_mode``
      - in
      - 1
@@ -306,7 +309,11 @@ AHB-Lite transfers
 
 The engine takes an address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are
 all high at a rising edge of ``fab_clk``. NONSEQ and SEQ transfers are treated alike, one
-word each. The responses are:
+word each, and every transfer taken gets exactly one wait state. The engine registers the
+address phase at its pins, decodes it in the wait state, and drives ``ahb_hreadyout``,
+``ahb_hresp`` and ``ahb_hrdata`` from registers. IDLE and BUSY transfers are not taken, so
+they get OKAY with no wait state. Outside its own data phases and outside fabric reset,
+``ahb_hreadyout`` is high and ``ahb_hresp`` is low. The responses are:
 
 .. list-table::
    :header-rows: 1
@@ -315,24 +322,98 @@ word each. The responses are:
    * - Transfer
      - Response
    * - IDLE or BUSY
-     - OKAY, zero wait states
+     - OKAY, no wait state
    * - Read or write of a mapped register, ``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0
-     - OKAY, zero wait states
+     - OKAY after one wait state
    * - ``ahb_hsize`` other than 2
-     - ERROR, no effect
+     - ERROR after one wait state, no effect
    * - ``ahb_haddr[1:0]`` not 0
-     - ERROR, no effect
+     - ERROR after one wait state, no effect
    * - Address not in the register map
-     - ERROR, no effect
+     - ERROR after one wait state, no effect
    * - Write to a read-only register
-     - ERROR, no effect
-   * - Address phase taken during fabric reset, or data phase under way when fabric reset is
-       asserted
-     - ERROR once the reset has ended
+     - ERROR after one wait state, no effect
+   * - Address phase taken at any edge from the fall of ``fab_rst_n`` up to and including
+       edge R (below), or data phase under way when ``fab_rst_n`` falls
+     - ERROR with no wait state once the reset has ended, no effect
 
-An ERROR response takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both
-high. Read data is on ``ahb_hrdata`` in the data phase. Unused register bits read 0, and bits
-written to them are ignored.
+We number the edges of ``fab_clk`` from the one at which the address phase is taken (edge 0),
+and cycle n is the cycle that ends at edge n. The data phase then looks like this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Cycle
+     - OKAY
+     - ERROR
+   * - 1
+     - ``ahb_hreadyout`` low, ``ahb_hresp`` low (wait state)
+     - ``ahb_hreadyout`` low, ``ahb_hresp`` low (wait state)
+   * - 2
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` low, read data on ``ahb_hrdata``
+     - ``ahb_hreadyout`` low, ``ahb_hresp`` high
+   * - 3
+     -
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` high
+
+An OKAY transfer ends at edge 2 and an ERROR at edge 3, and the next address phase can be taken
+at that same edge. Back to back, the engine completes one transfer every two cycles.
+
+A write takes ``ahb_hwdata`` at edge 1, at the end of the wait state, and the register holds
+the new value from edge 1 on. AHB-Lite already requires the master to hold the write data
+valid through the whole data phase. A read samples the register at edge 1 and drives it on
+``ahb_hrdata`` in cycle 2, the only cycle in which ``ahb_hrdata`` is valid. A refused transfer
+writes nothing. Unused register bits read 0, and bits written to them are ignored.
+
+For example, a write of ``SCRATCH`` followed at once by a read of it runs as below. The read
+returns the new value, because the write lands two edges before the read samples the
+register. A read followed at once by a write of the same register returns the old value for
+the same reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Taken at the edge
+     - In the cycle that follows
+   * - 0
+     - address phase of the write
+     - ``ahb_hreadyout`` low
+   * - 1
+     - ``ahb_hwdata`` into ``SCRATCH``
+     - ``ahb_hreadyout`` high
+   * - 2
+     - end of the write, address phase of the read
+     - ``ahb_hreadyout`` low
+   * - 3
+     - ``SCRATCH`` into the read data register
+     - ``ahb_hreadyout`` high, the new value on ``ahb_hrdata``
+   * - 4
+     - end of the read
+     -
+
+After a fabric reset the slave leaves reset at edge R, the second rising edge of ``fab_clk``
+after ``fab_rst_n`` rises. A transfer whose address phase is taken at any edge from the fall
+of ``fab_rst_n`` up to and including edge R gets the ERROR, and so does a transfer whose data
+phase is under way when ``fab_rst_n`` falls. This includes edges R-1 and R, although
+``fab_rst_n`` is already high at both. For example, another slave can end its data phase at
+edge R-1 with ``ahb_hready`` high while the master presents a NONSEQ to the engine, and that
+transfer gets the ERROR. The ERROR starts at once after edge R, with ``ahb_hreadyout`` low and
+``ahb_hresp`` high in cycle R+1 and both high in cycle R+2, and the transfer ends at edge R+2.
+If no such transfer is pending, ``ahb_hreadyout`` rises at edge R, and a transfer taken from
+edge R+1 on is served as above.
+
+A fabric reset in the second cycle of an ERROR departs from AHB-Lite. The reset forces
+``ahb_hreadyout`` and ``ahb_hresp`` low, so a master that has seen the first ERROR cycle then
+sees a cycle with both low, where AHB-Lite requires the second ERROR cycle. The transfer gets
+the whole two-cycle ERROR again after the reset, in cycles R+1 and R+2. The same happens when
+``fab_rst_n`` falls late in the first ERROR cycle, too late for the forced levels to reach the
+edge that ends it, and when a second reset falls in cycle R+2 of the ERROR that follows a
+reset. The fabric must therefore assert ``fab_rst_n`` only while the bus is idle towards the
+engine (no data phase of a transfer to the engine under way), or together with the bus's own
+reset as described in *Integration*, section Register bus.
 
 Register map
 ------------
@@ -536,8 +617,9 @@ the logic behind the port, the slices included, has left reset.
      - Low until a tile has been merged.
    * - ``ahb_hreadyout``
      - low, with ``ahb_hresp`` low
-     - High, after the two-cycle ERROR if a transfer was taken or under way during the
-       reset.
+     - High, after the two-cycle ERROR if a transfer was taken from the fall of
+       ``fab_rst_n`` up to and including edge R, or was under way when it fell
+       (`AHB-Lite transfers`_).
    * - ``scan_ph0_out``
      - not affected
      - not affected
@@ -560,6 +642,12 @@ rise of ``scan_en`` starts shifting and a fall ends it and triggers one capture 
 ``scan_out`` changes after ``shift_ph3``. ``scan_ph0_out`` pulses once per shift round, so the
 tester can count shifts and align its strobes to it. Chain counts, lengths and lockups are in
 *Integration*, section Test controller.
+
+No AHB-Lite transfer is served while ``test_mode`` is high. The response flops are scan flops
+and the reset gate is off, so ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` follow the
+scan data and can show wait states and ERRORs that no transfer caused. The fabric must leave
+the engine unselected, with the bus multiplexer on another slave, from before ``test_mode``
+rises until after it falls.
 
 Slice ports
 ===========

@@ -402,13 +402,14 @@ Each domain has its own reset port, asserted asynchronously and released through
 synchronizer on the domain's clock. The logic leaves reset on the second rising edge of its
 clock after the port rises. ``ahb_hreadyout`` rises from that edge, and the stream ports'
 ``idx_tready``, ``grad_tready`` and ``drain_tvalid`` can rise from the edge after it, because
-each is gated by a flop of its own beside its pins that takes the synchronized release. A transfer whose address phase is taken at or before that edge, for example on the first edge
+each is gated by a flop of its own beside its pins that takes the synchronized release. A
+transfer whose address phase is taken at or before that edge, for example on the first edge
 after the port rises while another slave drives ``ahb_hready`` high, is still a transfer
 taken during the reset and gets the two-cycle ERROR. All other registers use synchronous
-reset, because the
-ASAP7 scan flops have no reset pin. The slices take the core reset through two register
-stages in the top, the second next to each slice edge, and then their own input register. In
-test mode both resets are held inactive inside, so the scan chains control all flops.
+reset, because the ASAP7 scan flops have no reset pin. The slices take the core reset
+through two register stages in the top, the second next to each slice edge, and then their
+own input register. In test mode both resets are held inactive inside, so the scan chains
+control all flops.
 
 .. list-table::
    :header-rows: 1
@@ -694,6 +695,189 @@ slice 1) and lane 4 in FP32 (in slices 0 and 2), so its pin sits between lanes 0
 routes M1 to M6 with supply pins on M6, and the top routes signals M1 to M7 with power on M7 to
 M9.
 
+Top size by unit
+================
+
+The requirements estimate the top at about 16,000 cells of its own. Its synthesized netlist
+has 25,248 standard cells and 36,664 are placed once the clock tree, hold repair and the
+other repair steps have run. The figures below come from the hierarchical netlist of run 29
+(commit bf1d957), counted by instance path. That netlist was written in the first pass of
+the same ``make signoff`` (run 26, commit 591f14e), and make kept it because no input of the
+top's synthesis differs between the two commits. Cells are standard cells without the two
+run RAMs and the four slices. Flops are flip-flops, so the 24 lockup latches and the 21 clock
+gates are counted as cells only (8,482 sequential cells in all, as the flow's cell count
+gives them).
+
+.. list-table:: Synthesized top, run 29
+   :header-rows: 1
+   :widths: 12 20 9 8 7 44
+
+   * - Unit
+     - Instance
+     - Cells
+     - Flops
+     - Share
+     - What it holds
+   * - Drain
+     - ``u_drain``
+     - 9,372
+     - 3,659
+     - 37.1%
+     - four return columns (``u_column_0`` to ``_3``) of three 256-bit rows each, 1,882
+       cells and 768 flops apiece, the 512-bit ``drain_tdata`` register, the request
+       registers at the slice edges and the sequencer
+   * - Registers
+     - ``u_csr``
+     - 5,917
+     - 1,244
+     - 23.4%
+     - eleven 32-bit event counters (``u_counters``, 2,039 cells, 375 flops), the crossing
+       loop with a core snapshot and a fabric copy of every counter and of the
+       configuration (``u_crossing``, 3,093 and 782), the AHB-Lite slave and its register
+       file (``u_ahb``, 785 and 87)
+   * - Index
+     - ``u_index``
+     - 4,469
+     - 800
+     - 17.7%
+     - run builder (``u_build``, 1,674 and 388), replay with its four-word read queue
+       (``u_replay``, 2,461 and 357), tag FIFO (279 and 55). The two run RAMs are macros
+       and are not counted.
+   * - Broadcast
+     - ``u_broadcast``
+     - 3,136
+     - 1,565
+     - 12.4%
+     - stage 1 at the issue stage (523 bits) and stage 2 (1,042 bits), with one copy of
+       the beat above each slice pair
+   * - Issue
+     - ``u_issue``
+     - 2,164
+     - 1,129
+     - 8.6%
+     - two-entry gradient input buffer of 512-bit beats (``u_input``, 1,743 and 1,045), tag
+       buffer, pairing and framing, the spacing history, bank and tile sequencing
+   * - Clock and reset
+     - ``u_clock_reset``
+     - 137
+     - 35
+     - 0.5%
+     - phase divider, shift controller, capture sequencer, six capture gates, six root
+       muxes, reset synchronizers and the test-mode synchronizers
+   * - Lockup latches
+     - ``g_link[*].g_chain[*].u_lockup``
+     - 24
+     - 0
+     - 0.1%
+     - one DLLx1 at each of the three slice crossings of the eight chains
+   * - Port resets
+     - ``u_port_reset_*``
+     - 12
+     - 3
+     - 0.05%
+     - the release flop beside each stream port
+   * - Top level
+     - ``gme_top``
+     - 17
+     - 2
+     - 0.07%
+     - the slices' reset pipeline, the stream port gates, buffers and ties
+   * - Total
+     -
+     - 25,248
+     - 8,437
+     - 100%
+     -
+
+By kind, the 25,248 cells are 8,437 flops, 6,750 inverters, 1,417 buffers, 45 latches and
+clock gates, and 8,599 other logic cells. The flop count is close to the 9,000 that the
+specification's hold-buffer estimate assumed. The estimate of 16,000 cells did not allow for
+the inverters. Every flop of the kit has only an inverting output, and synthesis leaves an
+inverter beside nearly every flop that feeds a pin, a mux or a plain register stage. The
+broadcast, for example, is 1,565 flops and 1,565 inverters, and each drain column is 768 flops
+and 768 inverters. The rest of the logic is mostly the muxes that select among stored
+rows and words.
+
+The drain is the largest unit because it is where the slices' 1,024 bits of return data meet
+the 512-bit output stream. A row request takes 6 cycles to come back from the slices (see
+`Tile overlap and drain`_) and the drain sends a row every two cycles, so three rows must be
+held to keep ``drain_tdata`` at one beat a cycle. Each row is 1,024 bits across the four
+slices, which gives 3,072 flops in the return columns. The columns are also what allows
+``drain_tready`` to stall in any cycle without a stall signal reaching the slices, because
+the sequencer only requests a row that has a place to land. The 512-bit output register and
+the mux that picks one of three rows in each column (about 1,000 AO222 cells) make up most of
+the remainder.
+
+The registers hold each counter three times. The counter itself runs on the core clock. The
+core side of the crossing loop freezes a snapshot of all eleven counters at each round, so
+the fabric side copies a value that does not change while it samples. The fabric side keeps
+its own copy so that a read is answered from the fabric domain without waiting for the loop.
+That is 3 x 352 bits, 1,056 of the unit's 1,244 flops, and the hold muxes on the snapshot and
+the copy make up most of ``u_crossing``. The counters are 32 bits wide because an event can
+occur once per core cycle, and at that rate a 32-bit counter wraps after 4.3 s, which leaves
+software time to read it and extend it. A 16-bit counter would wrap after 65 us.
+
+The index unit is mostly logic rather than flops. The builder compares each 32-bit token ID
+with the range (2\ :sup:`24` and 128T), the previous ID and the open run, and keeps the word
+count, the 32-bit discard count, the tile count and the chunk count of both batches. The
+replay keeps the tile, chunk and discard counters of the batch it replays and a queue of four
+run words ahead of the tag generator. The issue stage's size is its input buffer. Two entries
+of 512 bits are needed because ``grad_tready`` comes from a register next to its pin and so
+is one cycle late. The broadcast is two plain register stages, sized by the bus and the
+distance to the slices.
+
+Placement and routing add cells that synthesis does not make. In the routed database of run
+29 the top has 36,664 placed standard cells covering 5,593.0 um²:
+
+.. list-table:: Placed top, run 29
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Item
+     - Cells
+     - Area (um²)
+     - Note
+   * - Synthesized logic as placed
+     - 23,923
+     - 4,400.1
+     - 25,248 less 1,375 synthesis buffers removed before placement and 9 tie cells, plus
+       59 clock-gate clones
+   * - Hold buffers
+     - 6,935
+     - 505.6
+     - 9.04% of cell area (limit 10%)
+   * - Clock tree below the taps and gates
+     - 2,103
+     - 344.5
+     - built by the tree builder
+   * - Clock spines, taps, trunks and delay buffers
+     - 601
+     - 69.1
+     - the flow's own tree scripts
+   * - Port buffers
+     - 1,176
+     - 86.6
+     - 617 on inputs, 559 on outputs
+   * - Placement and timing repair buffers
+     - 1,903
+     - 185.9
+     -
+   * - Tie cells
+     - 23
+     - 1.0
+     -
+   * - Total
+     - 36,664
+     - 5,593.0
+     -
+
+The 9,570 tap and end cells (279.1 um²), the 177,515 filler and decap cells and the six macros
+are not in this count. The hold buffers are the largest addition. 4,326 of them sit on scan
+chain hops (a flop's output straight into its neighbour's SI pin), 2,913 of those in the
+drain, because the repair sees these hops in the flow's constraints and nearly every hop
+needs one. Another 1,069 sit on input port paths, whose minimum input delay is 0 ps from the
+port registers' mean clock arrival, and 1,540 on functional paths.
+
 Clocking
 ========
 
@@ -711,14 +895,14 @@ port to any flop is split between the levels.
    * - Item
      - Budget
      - Note
-   * - Top trunk, port to slice clock pin, controller cells included
-     - 350 ps
+   * - Top trunk, port to slice clock pin, port buffer and controller cells included
+     - 330 ps
      - the far slice sets it, the near slices are delayed to match
    * - Slice tree, clock pin to flop, clock gates included
-     - 220 ps
-     - a tree with ICGs at SS needs about 200 to 230 ps
+     - 250 ps
+     - the routed slice's tree read 240.8 ps at SS in the first full pass
    * - Margin
-     - 30 ps
+     - 20 ps
      -
    * - Trunks matched at the slice clock pins
      - 40 ps
@@ -736,7 +920,7 @@ port to any flop is split between the levels.
 Each slice trunk carries the slice's functional, capture and shift clocks over the same
 wires, so the budget holds in every mode.
 
-The top's own flops are clocked the same way. Each root drives spines of buffers every 60 um,
+The top's own flops are clocked the same way. Each root drives spines of buffers every 120 um,
 one along the south strip and one up the west strip and along the north strip. The loads are
 grouped in 48 um columns and three bands (south of the slices, between them, north of them),
 plain flops apart from clock gates, and each group hangs on a tap buffer fed from the
@@ -745,6 +929,22 @@ group with the same enables, so that no gated tree crosses the die. The tree bui
 only the trees below the taps and gates, and every tap, lockup and run RAM branch is then
 delayed to the slices' mean flop latency. The run records of the first full pass give the
 figures this reaches.
+
+The trunks and spines use BUFx12f stages 120 um apart. A stage costs about 16 ps of its own
+and 60 um of wire about 6 ps, so the longer stage takes the far slice through half as many
+cells. The delays that match the trunks and taps are set at the tree step from estimated
+wires, so the estimate must agree with the routed wires. Routed trunk wires of the first full
+pass read 20.6 ohm/um and 0.095 fF/um, about half the capacitance of the kit's M5 figure,
+and the tree step now uses those numbers. With the M5 figure the near slices were padded to a
+far trunk that came out 18 ps faster once routed, and landed 56 ps after it.
+
+Each clock port drives one BUFx12f at its pin, and that buffer drives the root muxes and the
+controller's own flops ahead of them: the capture handshake and the mode synchronizers (ten
+flops on ``core_clk``, 21 on ``test_clk``). They reach the engine only through the gating
+at the root muxes, which sits ahead of the trunks, and through signals that are static within
+a mode, so they are not balanced with the engine and form a skew group of their own, which
+the clock report gives apart. The insertion and skew limits hold for every flop and RAM
+clock pin behind the root muxes, at both levels.
 
 Phase separation
 ----------------
@@ -833,6 +1033,146 @@ In a natural sustained run the drain of a tile overlaps the dense beats of the n
 peak case would barely occur. The sustained run therefore holds ``drain_tready`` low through
 one tile's dense beats and then sends 128 distinct sparse beats while the other bank drains.
 
+Top power grid
+--------------
+
+The top's grid carries the whole block's current from the bumps down to the slices' M6 supply
+pins and to the top's own cells. It has three layers of its own above the cells' M1 and M2
+rails:
+
+* M9 and M8 form a mesh under the bump array. Both have straps of 2.0 um, the widest the deck
+  allows, eight VSS and VDD pairs to each 50 um of bump pitch (6.25 um), so the gap of 1.125 um
+  clears the 1.0 um spacing of wide M8 and M9. The pairs are placed so that every bump sits
+  between a VSS and a VDD strap, and every pad covers three straps of its own net.
+* M7 runs upright. Over the top's own rows it has 0.544 um straps at 5.4 um a pair, so no rail
+  runs more than about 2.7 um to a via stack. Over each slice it has a pair every 2.56 um, with
+  one pair straddling the middle of the slice's M6 pins.
+* The M6 to M7 via arrays over the slices and the run RAMs have their cuts 78 nm apart along
+  the pin, which the deck's 45 nm cut spacing allows, for 21 cuts at each crossing.
+
+Where the current goes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The static IR solver (OpenROAD ``analyze_power_grid``, which sign-off also uses) ties a hardened
+block's current to the midpoint of each of its supply pin shapes. Each slice's 119 mA per rail
+therefore enters the top's grid at the middles of its 18 M6 pins, about 6.6 mA each, on a line
+down the slice's centre. The real current enters the pins along their length, so this is
+pessimistic, but sign-off measures it this way. On the first grid that current ran up to 8.5 um
+along the 0.288 um pin to the nearest VDD strap, through a 6-cut via. That step alone was
+21 mV (3.4%) of the 34.8 mV that sign-off read on VDD. The VDD and VSS straps of the new grid
+stand 48 nm either side of the pin midpoint.
+
+The currents at 1.0 times the functional peak power, at 0.63 V, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Part
+     - Clock (mW)
+     - Sequential (mW)
+     - Combinational (mW)
+     - Macros (mW)
+     - Total (mW)
+     - Current a rail (mA)
+   * - Each slice
+     - 3.5
+     - 5.2
+     - 5.9
+     - 60.4
+     - 75.0
+     - 119
+   * - Top's own cells and run RAMs
+     - 8.1
+     - 8.9
+     - 9.6
+     - 11.6
+     - 38.1
+     - 61
+   * - Whole block
+     -
+     -
+     -
+     -
+     - 338.1
+     - 537
+
+Leakage (1.2 mW a slice, 0.6 mW at the top) is inside these figures. The macro figure of a slice
+counts each accumulator RAM at 7.55 mW, the 2.0 mW estimate of the requirements added to the
+Liberty's own internal power, so the slices draw more than the specification's workload.
+
+Drop budget
+~~~~~~~~~~~
+
+The top's share of the limit is 1.8% at 1.0 times the power (11.3 mV). The budget splits it
+over the steps from a bump to a slice pin midpoint and keeps 0.25% as margin. Each step was
+measured on the placed top with sign-off's instance power, by holding every strap of the layer
+above it at the supply and taking the difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 20 33
+
+   * - Step
+     - Budget at 1.0x
+     - Measured at 1.0x (VDD, VSS)
+     - Set by
+   * - Bumps into the M9 and M8 mesh
+     - 0.70%
+     - 1.91%, 1.87%
+     - strap width and pitch of M8 and M9, bump pitch
+   * - M8 and the M8 to M9 vias
+     - 0.20%
+     - 0.17%, 0.16%
+     - M8 pitch (6.25 um), 17 x 18 cuts at each crossing
+   * - M7 and the M7 to M8 vias
+     - 0.30%
+     - 0.28%, 0.22%
+     - M7 pitch over the slice (2.56 um), 26 x 7 cuts at each crossing
+   * - Slice pin midpoint to M7
+     - 0.35%
+     - 0.34%, 0.34%
+     - straps 48 nm from the midpoint, 21 cuts at each crossing
+   * - Margin
+     - 0.25%
+     -
+     -
+   * - Top, in all
+     - 1.80%
+     - 2.70%, 2.59%
+     -
+   * - Slice's own grid (M6 pins to its cells)
+     - 0.60%
+     - 0.23%, 0.23%
+     - the slice's grid
+
+Every step below M9 is within its budget. The mesh between the bumps and the slices is not,
+because each slice's current reaches the top on a single line down its middle, up to 25 um
+across from the nearest bump column, and M8 is already at its widest straps. At the
+specification's functional peak (30.6 mW a slice) and at 1.25 times the power the top reads
+1.38% on VDD and 1.33% on VSS from the bumps, inside its 2.25%. The slice's abstract therefore
+gives each M6 supply strap as four pin shapes, one over each column group, so that the solver
+feeds each slice's current at four points along a strap, near the cells that draw it. The
+metal is unchanged. On the same trial database this grid then reads 0.96% on VDD and 1.13% on
+VSS from the bumps at sign-off's power.
+
+For example, a slice's 6.6 mA at one pin midpoint splits between the VDD strap 48 nm away and
+the next ones 2.56 um further on. The 0.288 um pin is 1.32 ohm a micron and a 21-cut V6 array
+0.39 ohm, so the nearest strap takes most of the current, and the step costs about 2.1 mV.
+
+Why VSS and VDD differ
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rails see the same current but not the same metal. On the first grid the VDD strap nearest
+each slice's pin midpoint was 2.3 um from it and the VSS strap 1.2 um, so VDD lost more at the
+pins. Above M7 it was the other way round: each bump column had one M9 pair, with its VSS strap
+4.4 um west of the bumps and its VDD strap 1.2 um east, and every second pair lay between bump
+columns with no feed of its own. The slices also sit at different places against the
+checkerboard: the middle of slice 3 is 18 um from the nearest bump column and that of slice 1
+is 8.5 um from it, and the net of the nearest bump changes with the row. The new
+grid places the straps symmetrically about both the pin midpoints and the bump columns, which
+leaves only the checkerboard's own asymmetry.
+
 Hold buffers and threshold voltage
 ==================================
 
@@ -868,4 +1208,27 @@ both levels had called for its changes. The last of them came from the top's fir
 run, whose rtl check found that synthesis had removed a snapshot flop that only ever held 1,
 so the CSR now sets ``STATUS.CORE_READY`` on the fabric side directly. Any later change to
 ``rtl/`` needs a reason from a report, a review or a failing test, and is listed in this
-section with that reason. None has been made since the freeze.
+section with that reason.
+
+One change has been made since the freeze, to the AHB-Lite slave ``gme_csr_ahb``. The top's
+sign-off at commit bf1d957 (run 30, in the run record *make signoff from a clean checkout*)
+failed setup at SS in capture mode, where the fabric logic runs on ``core_clk`` pulses 1.0 ns
+apart and the AHB-Lite ports keep their 550 ps budgets both ways::
+
+    setup/capture/SS  -0.13318 ns (at least 0), ahb_hready to
+        u_csr/u_ahb/read_select[0]$_SDFFE_PN0P_/D; 62 of 19184 endpoints miss
+    output_setup/capture/SS  -0.25485 ns (at least 0),
+        u_csr/u_ahb/read_select[15]$_SDFFE_PN0P_/QN to ahb_hrdata[13]; 32 of 558 endpoints miss
+
+That leaves about 400 to 450 ps between a pin and a flop, and the zero-wait slave needed more.
+It decoded every address phase from the pins, with ``ahb_hready`` fanning out to each select
+and write enable, and drove ``ahb_hrdata`` through the read mux over 16 register words. The
+functional mode passed with only 12 ps at the ``ahb_hrdata`` outputs. The slave now registers
+the address phase at the pins and gives every transfer one wait state, in which it decodes the
+registered address, writes ``ahb_hwdata`` and loads the read data into a register beside the
+``ahb_hrdata`` pins. ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` come from flops, the
+last two through the gate that forces them low in reset. The address, size and direction go
+straight into flops, the write data passes one multiplexer into its register, and only
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` pass a few gates, into the response flops
+and the address-phase tracker. The ERROR rules, the tracker and the reset behaviour are as
+before, and the new timing is given in *Interface*, section AHB-Lite transfers.

@@ -429,6 +429,7 @@ module gme_tb;
   logic [2:0] q_size [0:63];
   logic [31:0] q_wdata [0:63];
   int q_waits [0:63];
+  logic q_drop [0:63];
   logic [31:0] r_data [0:63];
   logic r_error [0:63];
   int r_waits [0:63];
@@ -441,30 +442,92 @@ module gme_tb;
   logic ahb_active = 1'b0;
   int owner = K_NONE;
   int other_left = 0;
-  logic error_first = 1'b0;
   logic [31:0] poison = 32'hDEADBEEF;
+  logic [11:0] idle_addr = 12'h5A4;
 
   assign ahb_hready = (owner == K_US) ? ahb_hreadyout : (owner == K_OTHER) ? (other_left == 0) : 1'b1;
+
+  // Expected response of the engine, one state for each cycle of its data phase
+  localparam int R_IDLE = 0;
+  localparam int R_WAIT = 1;
+  localparam int R_OKAY = 2;
+  localparam int R_ERROR_1 = 3;
+  localparam int R_ERROR_2 = 4;
+  localparam int R_RESET = 5;
+
+  int response = R_RESET;
+  logic response_open = 1'b0;
+  int release_edges = 0;
+  logic phase_refused = 1'b0;
+  logic phase_write = 1'b0;
+  logic [11:0] phase_addr = '0;
+  logic phase_taken;
+
+  function automatic string response_name(input int state);
+    case (state)
+      R_IDLE: return "idle";
+      R_WAIT: return "wait state";
+      R_OKAY: return "OKAY";
+      R_ERROR_1: return "first ERROR cycle";
+      R_ERROR_2: return "second ERROR cycle";
+      default: return "fabric reset";
+    endcase
+  endfunction
+
+  function automatic logic refused(input logic write, input logic [11:0] addr, input logic [2:0] size);
+    logic mapped;
+    logic writable;
+    mapped = addr <= A_SCRATCH || (addr >= A_COUNTER0 && addr < A_COUNTER0 + 12'(4 * COUNTERS));
+    writable = addr == A_TILES || addr == A_CHUNKS || addr == A_SCRATCH;
+    return size != 3'd2 || addr[1:0] != 2'b00 || !mapped || (write && !writable);
+  endfunction
 
   always @(posedge fab_clk) begin
     fab_cycle++;
 
-    if (!fab_rst_n && !test_mode && fab_cycle > 2 && ahb_hreadyout)
-      fail("ahb_hreadyout high during fabric reset");
-    if (!fab_rst_n && !test_mode && fab_cycle > 2 && ahb_hresp)
-      fail("ahb_hresp high during fabric reset");
-
-    // Two-cycle ERROR
-    if (owner == K_US) begin
-      if (error_first && !(ahb_hreadyout && ahb_hresp))
-        fail("ERROR response not completed in its second cycle");
-      if (!error_first && ahb_hreadyout && ahb_hresp)
-        fail("ERROR response without its first cycle");
-      error_first = !ahb_hreadyout && ahb_hresp;
-    end else begin
-      error_first = 1'b0;
+    // A data phase that is open when the reset asserts ends in ERROR after the reset
+    if (!fab_rst_n) begin
+      if (response != R_RESET)
+        response_open = response != R_IDLE;
+      response = R_RESET;
+      release_edges = 0;
     end
 
+    // Response of the engine in the cycle that ends at this edge
+    if (fab_cycle > 2) begin
+      logic hreadyout;
+      logic hresp;
+      hreadyout = response == R_IDLE || response == R_OKAY || response == R_ERROR_2;
+      hresp = response == R_ERROR_1 || response == R_ERROR_2;
+      if (ahb_hreadyout !== hreadyout || ahb_hresp !== hresp)
+        fail($sformatf("%s of the transfer to %h: hreadyout %b hresp %b, expected %b %b", response_name(response),
+                       phase_addr, ahb_hreadyout, ahb_hresp, hreadyout, hresp));
+      if (response == R_OKAY && !phase_write && $isunknown(ahb_hrdata))
+        fail($sformatf("read of %h gave %h", phase_addr, ahb_hrdata));
+    end
+
+    // The tracker follows every edge with ahb_hready high, in reset as well. The slave leaves
+    // reset at the second edge after the port rises.
+    phase_taken = ahb_hsel && ahb_htrans[1] && ahb_hready;
+    if (response == R_RESET) begin
+      if (ahb_hready)
+        response_open = phase_taken;
+      if (fab_rst_n)
+        release_edges++;
+      if (release_edges == 2)
+        response = response_open ? R_ERROR_1 : R_IDLE;
+    end else if (response == R_WAIT) begin
+      response = phase_refused ? R_ERROR_1 : R_OKAY;
+    end else if (response == R_ERROR_1) begin
+      response = R_ERROR_2;
+    end else begin
+      response = phase_taken ? R_WAIT : R_IDLE;
+      phase_write = ahb_hwrite;
+      phase_addr = ahb_haddr;
+      phase_refused = refused(ahb_hwrite, ahb_haddr, ahb_hsize);
+    end
+
+    // Master bookkeeping
     if (ahb_hready) begin
       if (ahb_d >= 0) begin
         if (q_kind[ahb_d] == K_OTHER) begin
@@ -494,7 +557,11 @@ module gme_tb;
     end
   end
 
+  // An idle bus carries changing addresses and sizes, which the engine must ignore. A write
+  // marked drop loses its data after the wait state, which AHB-Lite does not allow a master,
+  // to show that the data is taken at the end of the wait state.
   always @(negedge fab_clk) begin
+    poison = {poison[30:0], poison[31] ^ poison[21] ^ poison[1] ^ poison[0]};
     if (ahb_active && ahb_a < ahb_n) begin
       int kind;
       kind = q_kind[ahb_a];
@@ -506,11 +573,14 @@ module gme_tb;
       ahb_hsize <= q_size[ahb_a];
     end else begin
       driven = -1;
+      idle_addr = idle_addr + 12'h3D4;
       ahb_hsel <= 1'b0;
       ahb_htrans <= 2'b00;
-      ahb_hwrite <= 1'b0;
+      ahb_hwrite <= idle_addr[3];
+      ahb_haddr <= idle_addr;
+      ahb_hsize <= idle_addr[6:4];
     end
-    if (ahb_d >= 0 && q_kind[ahb_d] == K_US && q_write[ahb_d])
+    if (ahb_d >= 0 && q_kind[ahb_d] == K_US && q_write[ahb_d] && !(q_drop[ahb_d] && r_waits[ahb_d] > 0))
       ahb_hwdata <= q_wdata[ahb_d];
     else
       ahb_hwdata <= poison;
@@ -519,13 +589,14 @@ module gme_tb;
   int q_fill = 0;
 
   task automatic queue(input int kind, input logic write, input logic [11:0] addr, input logic [31:0] wdata,
-                       input logic [2:0] size = 3'd2, input int waits = 0);
+                       input logic [2:0] size = 3'd2, input int waits = 0, input logic drop = 1'b0);
     q_kind[q_fill] = kind;
     q_write[q_fill] = write;
     q_addr[q_fill] = addr;
     q_wdata[q_fill] = wdata;
     q_size[q_fill] = size;
     q_waits[q_fill] = waits;
+    q_drop[q_fill] = drop;
     r_done[q_fill] = 1'b0;
     r_error[q_fill] = 1'b0;
     r_waits[q_fill] = 0;
@@ -550,10 +621,11 @@ module gme_tb;
     q_fill = 0;
   endtask
 
+  // An OKAY takes one wait state and an ERROR two cycles with ahb_hreadyout low
   task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data);
     queue(K_US, 1'b1, addr, data);
     ahb_go();
-    if (r_error[0] || r_waits[0] != 0)
+    if (r_error[0] || r_waits[0] != 1)
       fail($sformatf("write of %h to %h: error %b, %0d wait states", data, addr, r_error[0], r_waits[0]));
   endtask
 
@@ -561,7 +633,7 @@ module gme_tb;
     queue(K_US, 1'b0, addr, 32'h0);
     ahb_go();
     data = r_data[0];
-    if (r_error[0] || r_waits[0] != 0)
+    if (r_error[0] || r_waits[0] != 1)
       fail($sformatf("read of %h: error %b, %0d wait states", addr, r_error[0], r_waits[0]));
   endtask
 
@@ -575,9 +647,9 @@ module gme_tb;
   task automatic ahb_expect_error(input logic write, input logic [11:0] addr, input logic [2:0] size = 3'd2);
     queue(K_US, write, addr, 32'hFFFFFFFF, size);
     ahb_go();
-    if (!r_error[0] || r_waits[0] != 1)
-      fail($sformatf("%s of %h size %0d: error %b after %0d wait states, expected ERROR", write ? "write" : "read",
-                     addr, size, r_error[0], r_waits[0]));
+    if (!r_error[0] || r_waits[0] != 2)
+      fail($sformatf("%s of %h size %0d: error %b after %0d cycles with hready low, expected ERROR after 2",
+                     write ? "write" : "read", addr, size, r_error[0], r_waits[0]));
   endtask
 
   // ------------------------------------------------------------------
@@ -603,33 +675,29 @@ module gme_tb;
     core_rst_n = 1'b1;
   endtask
 
-  // The queued transfers take their address phase at the first edge after the release
-  // The engine leaves fabric reset two fab_clk edges after the port rises, and shows it by
-  // raising ahb_hreadyout. With at_release set the first address phase comes on the first edge
-  // after the port rises, which is still inside the reset and must get ERROR; otherwise it comes
-  // on the first edge after ahb_hreadyout has risen.
-  task automatic fab_reset_then_transfer(input int cycles = FAB_RESET_CYCLES, input bit at_release = 1'b0);
+  // Fabric reset of the given length, then the queued transfers. The port rises just after a
+  // falling edge, and lead counts the rising edges from there to the first address phase, 0
+  // being the last edge with the port low. The slave leaves reset at edge 2 (R), so leads 0 to
+  // 2 are still inside the reset and must get ERROR, and lead 3 is the first cycle after it.
+  task automatic fab_reset_then_transfer(input int lead = 3, input int cycles = FAB_RESET_CYCLES);
     @(negedge fab_clk);
     fab_rst_n = 1'b0;
-    repeat (cycles) @(posedge fab_clk);
+    repeat (cycles - 1) @(posedge fab_clk);
     #0.1;
-    if (at_release) begin
-      ahb_n = q_fill;
-      ahb_a = 0;
+    ahb_n = q_fill;
+    ahb_a = 0;
+    if (lead == 0)
       ahb_active = 1'b1;
-      @(negedge fab_clk);
-      #0.1;
-      fab_rst_n = 1'b1;
-    end else begin
-      @(negedge fab_clk);
-      #0.1;
-      fab_rst_n = 1'b1;
-      wait (ahb_hreadyout === 1'b1);
-      #0.1;
-      ahb_n = q_fill;
-      ahb_a = 0;
+    @(posedge fab_clk);
+    #0.1;
+    if (lead == 1)
       ahb_active = 1'b1;
-    end
+    @(negedge fab_clk);
+    #0.1;
+    fab_rst_n = 1'b1;
+    repeat (lead - 2) @(negedge fab_clk);
+    #0.1;
+    ahb_active = 1'b1;
     wait (ahb_a == ahb_n && ahb_d < 0);
     @(negedge fab_clk);
     ahb_active = 1'b0;
@@ -893,6 +961,25 @@ module gme_tb;
   // ------------------------------------------------------------------
   // Runs
 
+  // Fabric reset asserted in the given cycle of a transfer's data phase, counted from 1
+  task automatic reset_in_data_phase(input logic write, input logic [11:0] addr, input int number);
+    queue(K_US, write, addr, 32'h87654321);
+    fork
+      ahb_go();
+      begin
+        wait (ahb_d == 0);
+        repeat (number - 1) @(posedge fab_clk);
+        #0.2;
+        fab_rst_n = 1'b0;
+        fab_cycles(FAB_RESET_CYCLES);
+        fab_rst_n = 1'b1;
+      end
+    join
+    if (!r_error[0])
+      fail($sformatf("%s of %h under way at fabric reset, in cycle %0d, was not answered with ERROR",
+                     write ? "write" : "read", addr, number));
+  endtask
+
   task automatic test_ahb();
     logic [31:0] data;
     logic [11:0] unmapped [0:7];
@@ -982,8 +1069,10 @@ module gme_tb;
     if (r_data[10] !== 32'h44444444)
       fail($sformatf("SCRATCH after a refused write gave %h", r_data[10]));
     for (int index = 0; index < 11; index++)
-      if (index != 9 && (r_error[index] || r_waits[index] != 0))
+      if (index != 9 && (r_error[index] || r_waits[index] != 1))
         fail($sformatf("transfer %0d of a burst: error %b, %0d wait states", index, r_error[index], r_waits[index]));
+    if (r_waits[9] != 2)
+      fail($sformatf("ERROR inside a burst held hready low for %0d cycles", r_waits[9]));
 
     // Read, then a write of the same register
     queue(K_US, 1'b0, A_SCRATCH, 32'h0);
@@ -992,6 +1081,18 @@ module gme_tb;
     ahb_go();
     if (r_data[0] !== 32'h44444444 || r_data[2] !== 32'h55555555)
       fail("read before a write did not return the old value");
+
+    // Writes whose data is gone after the wait state, each read back at once
+    queue(K_US, 1'b1, A_SCRATCH, 32'h600DDA7A, 3'd2, 0, 1'b1);
+    queue(K_US, 1'b0, A_SCRATCH, 32'h0);
+    queue(K_US, 1'b1, A_TILES, 32'h00012345, 3'd2, 0, 1'b1);
+    queue(K_US, 1'b1, A_CHUNKS, 32'h0000CDEF, 3'd2, 0, 1'b1);
+    queue(K_US, 1'b0, A_TILES, 32'h0);
+    queue(K_US, 1'b0, A_CHUNKS, 32'h0);
+    ahb_go();
+    if (r_data[1] !== 32'h600DDA7A || r_data[4] !== 32'h00012345 || r_data[5] !== 32'h0000CDEF)
+      fail($sformatf("write data not taken at the end of the wait state: SCRATCH %h, TILES %h, CHUNKS %h", r_data[1],
+                     r_data[4], r_data[5]));
 
     // IDLE and BUSY, and HREADY from another slave with wait states
     queue(K_OTHER, 1'b1, 12'h000, 32'h0, 3'd2, 3);
@@ -1055,14 +1156,46 @@ module gme_tb;
     if (!r_error[0])
       fail("read taken during fabric reset was not answered with ERROR");
 
-    // Transfer whose data phase is under way when fabric reset asserts
+    // Transfers whose data phase is under way when fabric reset asserts, in each of its cycles
     fab_cycles(SETTLE_FAB_CYCLES);
     ahb_write(A_SCRATCH, 32'h12345678);
-    queue(K_US, 1'b1, A_SCRATCH, 32'h87654321);
+    reset_in_data_phase(1'b1, A_SCRATCH, 1);
+    ahb_expect(A_SCRATCH, 32'h0, "SCRATCH after fabric reset");
+    ahb_expect(A_TILES, 32'h0, "TILES after fabric reset");
+    reset_in_data_phase(1'b0, A_ID, 2);
+    reset_in_data_phase(1'b1, A_ID, 2);
+    reset_in_data_phase(1'b1, A_ID, 3);
+
+    // Address phases on the first and second edges after the port rises are inside the reset
+    queue(K_US, 1'b1, A_SCRATCH, 32'h0BADF00D);
+    fab_reset_then_transfer(1);
+    if (!r_error[0])
+      fail("write on the first edge after the fabric reset port rose was not answered with ERROR");
+    queue(K_US, 1'b1, A_SCRATCH, 32'h0BADF00D);
+    fab_reset_then_transfer(2);
+    if (!r_error[0])
+      fail("write on the last edge of fabric reset was not answered with ERROR");
+    ahb_expect(A_SCRATCH, 32'h0, "SCRATCH after a write on the last edge of fabric reset");
+    for (int lead = 0; lead < 2; lead++) begin
+      queue(K_OTHER, 1'b0, 12'h000, 32'h0, 3'd2, 0);
+      queue(K_US, 1'b0, A_ID, 32'h0);
+      fab_reset_then_transfer(lead);
+      if (!r_error[1])
+        fail($sformatf("read on edge %0d after the fabric reset port rose, as another slave's transfer ended, %s",
+                       lead + 1, "was not answered with ERROR"));
+    end
+
+    // A second reset in the last cycle of the ERROR that follows a reset gives the ERROR again.
+    // The second branch counts edges instead of waiting on fab_rst_n, because with Verilator
+    // 5.046 such a wait made the engine miss the port's next falling edge.
+    queue(K_US, 1'b1, A_SCRATCH, 32'h0BADF00D);
     fork
-      ahb_go();
+      fab_reset_then_transfer(1);
       begin
-        wait (ahb_d == 0);
+        @(negedge fab_clk);
+        repeat (FAB_RESET_CYCLES) @(posedge fab_clk);
+        @(negedge fab_clk);
+        repeat (3) @(posedge fab_clk);
         #0.2;
         fab_rst_n = 1'b0;
         fab_cycles(FAB_RESET_CYCLES);
@@ -1070,24 +1203,23 @@ module gme_tb;
       end
     join
     if (!r_error[0])
-      fail("write under way at fabric reset was not answered with ERROR");
-    ahb_expect(A_SCRATCH, 32'h0, "SCRATCH after fabric reset");
-    ahb_expect(A_TILES, 32'h0, "TILES after fabric reset");
+      fail("write caught by a second fabric reset in its ERROR was not answered with ERROR");
+    ahb_expect(A_SCRATCH, 32'h0, "SCRATCH after writes taken inside the reset");
 
-    // A write on the first edge after the port rises is still inside the reset
-    queue(K_US, 1'b1, A_SCRATCH, 32'h0BADF00D);
-    fab_reset_then_transfer(FAB_RESET_CYCLES, 1'b1);
-    if (!r_error[0])
-      fail("write on the first edge after the fabric reset port rose was not answered with ERROR");
-    ahb_expect(A_SCRATCH, 32'h0, "SCRATCH after a write taken inside the reset");
-
-    // Transfers from the first cycle after a fabric reset
+    // Transfers from the first cycle after a fabric reset, directly and behind another slave
     queue(K_US, 1'b1, A_SCRATCH, 32'hCAFEF00D);
     queue(K_US, 1'b0, A_SCRATCH, 32'h0);
     fab_reset_then_transfer();
     if (r_error[0] || r_error[1] || r_data[1] !== 32'hCAFEF00D)
       fail($sformatf("transfers in the first cycle after fabric reset: error %b %b, read %h", r_error[0],
                      r_error[1], r_data[1]));
+    queue(K_OTHER, 1'b0, 12'h000, 32'h0, 3'd2, 1);
+    queue(K_US, 1'b1, A_SCRATCH, 32'hF00DCAFE);
+    queue(K_US, 1'b0, A_SCRATCH, 32'h0);
+    fab_reset_then_transfer(1);
+    if (r_error[1] || r_error[2] || r_data[2] !== 32'hF00DCAFE)
+      fail($sformatf("transfers in the first cycle after fabric reset behind another slave: error %b %b, read %h",
+                     r_error[1], r_error[2], r_data[2]));
   endtask
 
   // Resets in each cycle after a configuration write or a counter event
@@ -1210,6 +1342,25 @@ module gme_tb;
     // Core reset alone at its minimum length, then traffic
     run_segment(1);
 
+    // Both together, core released first. No configuration can reach the core while the
+    // fabric is in reset, so a token waiting from the core's release must stay there.
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    core_reset_release();
+    fork
+      begin
+        fab_cycles(SETTLE_FAB_CYCLES);
+        fab_rst_n = 1'b1;
+      end
+      send_token(32'd5, 1'b0, 4000);
+      begin
+        wait (idx_tready === 1'b1);
+        if (!fab_rst_n)
+          fail("idx_tready high while the fabric was still in reset after the core's release");
+      end
+    join
+
     // Both together, overlapping, fabric released first
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -1314,8 +1465,8 @@ module gme_tb;
   endtask
 
   // Inputs are held steady across each capture, so a full row FIFO moves exactly two beats per
-  // capture and a bus transfer takes its address phase on the first edge and its data phase on
-  // the second
+  // capture and a bus transfer takes its address phase on the first edge and ends its wait state
+  // on the second
   task automatic test_capture();
     longint limit;
 
@@ -1372,14 +1523,14 @@ module gme_tb;
     expect_drain_beat("after capture 3");
     expect_ahb("read of SCRATCH in capture 3", 1'b1, 1'b0, SCRATCH_CAPTURE);
 
-    // Capture 4 writes ID, so the ERROR must be in its second cycle after the capture
+    // Capture 4 writes ID, which leaves the ERROR in its first cycle
     ahb_hwrite = 1'b1;
     ahb_haddr = A_ID;
     capture();
     drain_step(2);
     expect_drain_beat("after capture 4");
-    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
-      fail($sformatf("after a write of ID in capture 4: hreadyout %b hresp %b, expected the second ERROR cycle",
+    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1)
+      fail($sformatf("after a write of ID in capture 4: hreadyout %b hresp %b, expected the first ERROR cycle",
                      ahb_hreadyout, ahb_hresp));
 
     // Idle bus for the rest

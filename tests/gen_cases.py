@@ -28,6 +28,7 @@ HOLD_BOUND = 1 << 11
 NO_STALL = 1 << 12
 
 SEGMENT_WORDS = 32
+REPEAT_LIMIT = 0xFFFF
 WORD_FLAGS, WORD_TILES, WORD_CHUNKS = 0, 1, 2
 WORD_IDX, WORD_GRAD, WORD_DRAIN = 3, 5, 7
 WORD_DRAIN_BEATS, WORD_GRAD_BEATS, WORD_TOKENS = 9, 10, 11
@@ -111,7 +112,8 @@ class Case:
         for index, (token, last) in enumerate(tokens):
             pause = pauses.get(index, 0)
             previous = idx_entries[-1] if idx_entries else None
-            if previous and previous[0] == token and not previous[1] and not last and not pause:
+            if (previous and previous[0] == token and not previous[1] and not last and not pause
+                    and previous[3] < REPEAT_LIMIT):
                 previous[3] += 1
             else:
                 idx_entries.append([token, last, pause, 1])
@@ -134,7 +136,7 @@ class Case:
             pause = pauses.get(index, 0)
             previous = grad_entries[-1] if grad_entries else None
             key = (beat.data, beat.fp32, beat.seq)
-            if previous and previous[0] == key and not previous[1] and not pause:
+            if previous and previous[0] == key and not previous[1] and not pause and previous[3] < REPEAT_LIMIT:
                 previous[3] += 1
                 previous[1] = beat.last
             else:
@@ -146,7 +148,7 @@ class Case:
             last = int(index % ref.DENSE_BEATS == ref.DENSE_BEATS - 1)
             stall = stalls.get(index, 0)
             previous = drain_entries[-1] if drain_entries else None
-            if previous and previous[0] == word and not previous[1] and not stall:
+            if previous and previous[0] == word and not previous[1] and not stall and previous[3] < REPEAT_LIMIT:
                 previous[3] += 1
                 previous[1] = last
             else:
@@ -269,6 +271,13 @@ def forwarding():
     tokens = [0, 1, 2, 64, 64, 120, 121, 122, 123, 124, 125, 126, 127, 127]
     pause = {index: rng.choice([0, 0, 1, 2, 5]) for index in range(240, 270)}
     case.segment([(tokens, 1, 1)], CONFIG | CHECK_COUNTERS, data=random_data(rng), grad_pause=pause)
+
+    # The halves of a dense row 2, 3 and 4 cycles apart, each pair followed by six beats
+    # without a gap. A stall of the second half would fill the input buffer and drop
+    # grad_tready while those beats wait.
+    pause = {8 * group + 1: 1 + group % 3 for group in range(32)}
+    case.segment([([5], 1, 1)], CONFIG | CHECK_COUNTERS | GRAD_AFTER_IDX | NO_STALL, data=random_data(rng),
+                 grad_pause=pause, marks={WORD_MARK_A: 4, WORD_MARK_B: 255})
     return case
 
 
@@ -345,6 +354,11 @@ def long_run():
     # Run reaching 16383 tokens in the last free word
     tokens = [128 * (index // 128) + index % 128 for index in range(2047)] + [2047] * 16384
     case.segment([(tokens, 16, 1)], CONFIG | CHECK_COUNTERS, data=constant_data(0x3F800000, 0x3F80))
+
+    # 65,537 tokens out of range, so DISCARD_RANGE carries into its upper half and the
+    # replay counts its discard tags down from bit 16
+    tokens = [3] + [200] * (1 << 16) + [201]
+    case.segment([(tokens, 1, 1)], CONFIG | CHECK_COUNTERS, data=constant_data(0x40000000, 0x3F80))
     return case
 
 
