@@ -50,7 +50,7 @@ bench:
 # step records its exit status, so that every step runs and the target fails at the end.
 SIGNOFF_OUT    = $(BUILD)/signoff
 SIGNOFF_RECORD ?= --record
-.PHONY: signoff-slice signoff-top signoff-own
+.PHONY: signoff-slice signoff-top signoff-own signoff-handoff
 
 signoff-slice: flow-slice-views
 	mkdir -p $(SIGNOFF_OUT)
@@ -65,11 +65,16 @@ signoff-top: flow-top-final signoff-slice
 signoff-own: signoff-top
 	$(MAKE) own-final; echo $$? > $(SIGNOFF_OUT)/own.status
 
-signoff: signoff-slice signoff-top signoff-own
-	@for step in gme_slice gme_top own; do \
+# The hand-off views come from what the steps above left, whatever their verdicts
+signoff-handoff: signoff-own
+	$(MAKE) handoff HANDOFF_BUILD=$(BUILD); echo $$? > $(SIGNOFF_OUT)/handoff.status
+
+signoff: signoff-slice signoff-top signoff-own signoff-handoff
+	@for step in gme_slice gme_top own handoff; do \
 		echo "$$step: exit $$(cat $(SIGNOFF_OUT)/$$step.status)"; \
 	done
-	@! grep -qv '^0$$' $(SIGNOFF_OUT)/gme_slice.status $(SIGNOFF_OUT)/gme_top.status $(SIGNOFF_OUT)/own.status
+	@! grep -qv '^0$$' $(SIGNOFF_OUT)/gme_slice.status $(SIGNOFF_OUT)/gme_top.status $(SIGNOFF_OUT)/own.status \
+		$(SIGNOFF_OUT)/handoff.status
 
 clean:
 	rm -rf $(BUILD)/ci $(BUILD)/bench/signoff

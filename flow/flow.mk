@@ -23,7 +23,7 @@ FLOW_SCRIPTS  = $(FLOW_ROOT)/flow/scripts
 
 .PHONY: flow-slice-synth flow-slice-floorplan flow-slice-place flow-slice-cts flow-slice-route
 .PHONY: flow-slice-final flow-slice-views flow-top-synth flow-top-floorplan flow-top-place
-.PHONY: flow-top-cts flow-top-route flow-top-final flow-slice-timing flow-top-timing flow-handoff
+.PHONY: flow-top-cts flow-top-route flow-top-final flow-slice-timing flow-top-timing handoff handoff-cases
 .PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-cases flow-pictures
 .PHONY: flow-pictures-routed flow-clean
 
@@ -88,17 +88,66 @@ flow-top-route: flow-top-cts
 flow-top-final: flow-top-route
 	$(TOP_ORFS) finish
 
-# flow-handoff: GDS, LEF, Liberty, netlist, SPEF and SDC of each level into build/handoff
-HANDOFF = $(FLOW_ROOT)/build/handoff
-flow-handoff: flow-top-final
-	mkdir -p $(HANDOFF)/gme_slice $(HANDOFF)/gme_top
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \
-		$(SLICE_RESULTS)/6_final.sdc $(HANDOFF)/gme_slice
-	cp $(SLICE_VIEWS)/gme_slice.lef $(SLICE_VIEWS)/gme_slice_slow.lib $(SLICE_VIEWS)/gme_slice_typical.lib \
-		$(SLICE_VIEWS)/gme_slice_fast.lib $(HANDOFF)/gme_slice
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-		$(TOP_RESULTS)/6_final.sdc $(HANDOFF)/gme_top
-	cp $(FLOW_ROOT)/doc/scan_map.tsv $(HANDOFF)/gme_top
+# handoff: the views that chip integration takes, from the final databases and the sign-off
+# run in HANDOFF_BUILD, each read back once, with a manifest. Every step runs, and the
+# target fails at the end where one failed.
+HANDOFF         ?= $(FLOW_ROOT)/build/handoff
+HANDOFF_BUILD   ?= $(FLOW_ROOT)/build
+HANDOFF_WORK     = $(HANDOFF)/work
+HANDOFF_THREADS ?= 3
+HANDOFF_CORNERS  = slow:SS typical:TT fast:FF
+HANDOFF_TOP      = $(HANDOFF_BUILD)/signoff/gme_top
+HANDOFF_OPENROAD = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_STA      = sta -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_SCRIPT   = python3 $(FLOW_ROOT)/scripts/handoff.py
+
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF)/gme_top $(HANDOFF)/test
+	status=0; \
+	$(HANDOFF_SCRIPT) collect --build $(HANDOFF_BUILD) --out $(HANDOFF) || status=1; \
+	for pair in $(HANDOFF_CORNERS); do \
+		corner=$${pair%:*}; name=$${pair#*:}; \
+		VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF)/gme_top VIEW_WORK=$(HANDOFF_WORK) \
+		VIEW_ODB=$(HANDOFF_TOP)/layout/final.odb VIEW_SPEF=$(HANDOFF_TOP)/parasitics/$$name.spef \
+		VIEW_SDC=$(HANDOFF_TOP)/timing/func/$$name/effective.sdc \
+		VIEW_SLICE_LIB=$(HANDOFF)/gme_slice/gme_slice_$$corner.lib \
+		$(HANDOFF_OPENROAD) $(FLOW_SCRIPTS)/top_views.tcl > $(HANDOFF_WORK)/top_views_$$corner.log 2>&1 \
+			|| { echo "FAIL top views at $$corner, see $(HANDOFF_WORK)/top_views_$$corner.log"; status=1; }; \
+	done; \
+	for mode in func capture shift; do \
+		MODE_NAME=$$mode MODE_SDC=$(HANDOFF_TOP)/timing/$$mode/SS/effective.sdc \
+		MODE_OUT=$(HANDOFF)/gme_top/gme_top_$$mode.sdc MODE_NETLIST=$(HANDOFF)/gme_top/gme_top.v \
+		MODE_SLICE_LIB=$(HANDOFF)/gme_slice/gme_slice_slow.lib \
+		$(HANDOFF_STA) $(FLOW_SCRIPTS)/mode_sdc.tcl > $(HANDOFF_WORK)/mode_sdc_$$mode.log 2>&1 \
+			|| { echo "FAIL $$mode SDC, see $(HANDOFF_WORK)/mode_sdc_$$mode.log"; status=1; }; \
+	done; \
+	python3 $(FLOW_ROOT)/scripts/scan_map.py --top $(HANDOFF)/gme_top/gme_top.v --slice $(HANDOFF)/gme_slice/gme_slice.v \
+		--out $(HANDOFF)/test/gme_top_scan_map.tsv --source "gme_top/gme_top.v and gme_slice/gme_slice.v of the hand-off" \
+		> $(HANDOFF_WORK)/scan_map.log 2>&1 || { cat $(HANDOFF_WORK)/scan_map.log; status=1; }; \
+	for pair in slow:SS fast:FF; do \
+		corner=$${pair%:*}; name=$${pair#*:}; \
+		SCAN_CORNER=$$corner SCAN_WORK=$(HANDOFF_WORK) SCAN_OUT=$(HANDOFF)/test/gme_top_scan_timing.tsv \
+		SCAN_NETLIST=$(HANDOFF)/gme_top/gme_top.v SCAN_SLICE_LIB=$(HANDOFF)/gme_slice/gme_slice_$$corner.lib \
+		SCAN_SPEF=$(HANDOFF)/gme_top/gme_top_$$corner.spef SCAN_SDC=$(HANDOFF_TOP)/timing/shift/$$name/effective.sdc \
+		$(HANDOFF_STA) $(FLOW_ROOT)/scripts/scan_timing.tcl > $(HANDOFF_WORK)/scan_timing_$$corner.log 2>&1 \
+			|| { echo "FAIL scan timing at $$corner, see $(HANDOFF_WORK)/scan_timing_$$corner.log"; status=1; }; \
+	done; \
+	$(HANDOFF_SCRIPT) power --build $(HANDOFF_BUILD) --out $(HANDOFF) || status=1; \
+	OWN_WORK=$(HANDOFF_WORK) OWN_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) HANDOFF_BUILD=$(HANDOFF_BUILD) \
+		$(FLOW_ROOT)/scripts/own_run.sh handoff_readback $(FLOW_ROOT)/scripts/handoff_readback.tcl || status=1; \
+	$(HANDOFF_SCRIPT) manifest --build $(HANDOFF_BUILD) --out $(HANDOFF) --work $(HANDOFF_WORK) || status=1; \
+	exit $$status
+
+# handoff-cases: each bad case under tests/cases/handoff must fail its hand-off check, on
+# the views that make handoff left
+handoff-cases:
+	status=0; \
+	for case in $(FLOW_ROOT)/tests/cases/handoff/*.case; do \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_BUILD=$(HANDOFF_BUILD) OWN_WORK=$(HANDOFF)/cases OWN_THREADS=$(HANDOFF_THREADS) \
+			$(FLOW_ROOT)/scripts/handoff_case.sh $$case || status=1; \
+	done; \
+	exit $$status
 
 # flow-slice-timing, flow-top-timing: timing of every sign-off mode at TIMING_STAGE, one session a corner
 TIMING_STAGE ?= 6_final

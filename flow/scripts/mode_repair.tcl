@@ -1,0 +1,247 @@
+# Timing repair in every sign-off mode, one openroad session a mode
+
+# Each mode must get a session of its own. Its SDC files set port delays against reference
+# pins, which OpenSTA can neither replace nor unset, and the modes give the same ports
+# different clocks.
+
+# Sign-off modes and their SDC files, in the order of the sign-off configuration
+proc sign_off_modes {} {
+  set modes [dict create]
+  set lines [exec python3 $::env(FLOW_SCRIPTS)/mode_sdcs.py $::env(SIGNOFF_CONFIG)]
+  foreach line [split $lines "\n"] {
+    dict set modes [lindex $line 0] [lrange $line 1 end]
+  }
+  return $modes
+}
+
+# With both corners in one session, a divided clock takes the slow latency up to its divider
+# at the fast corner too, and the repair would chase hold misses that sign-off never sees.
+# Modes with divided clocks are therefore repaired one corner a session.
+proc mode_corner_sets {mode} {
+  set split_modes [expr {[info exists ::env(MODE_REPAIR_SPLIT)] ? $::env(MODE_REPAIR_SPLIT) : ""}]
+  if {$mode in $split_modes} {
+    return [lmap corner $::env(CORNERS) {list $corner}]
+  }
+  return [list $::env(CORNERS)]
+}
+
+proc mode_session {task mode corners database {script mode_repair.tcl}} {
+  set ::env(MODE_TASK) $task
+  set ::env(MODE_NAME) $mode
+  set ::env(MODE_CORNERS) $corners
+  set ::env(MODE_DATABASE) $database
+  puts "Mode $task: $mode at [join $corners { and }], [file tail $database]"
+  exec openroad -no_splash -threads $::env(NUM_CORES) -exit $::env(FLOW_SCRIPTS)/$script \
+    >@ stdout 2>@ stderr
+}
+
+# Repair each mode in turn on the database, which every session rewrites
+proc repair_every_mode {database} {
+  dict for {mode files} [sign_off_modes] {
+    foreach corners [mode_corner_sets $mode] {
+      mode_session repair $mode $corners $database
+    }
+  }
+}
+
+# Worst slack of every mode, one corner a session as sign-off reads it
+proc report_every_mode {database} {
+  dict for {mode files} [sign_off_modes] {
+    foreach corner $::env(CORNERS) {
+      mode_session report $mode [list $corner] $database
+    }
+  }
+}
+
+# Hold buffers and their share of the cell area, as repair_timing names its buffers
+proc hold_area {block} {
+  set cell_area 0
+  set hold_area 0
+  set hold_buffers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+      incr hold_buffers
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  return [list $hold_buffers $hold_area $cell_area]
+}
+
+# repair_timing leaves more buffers than it counts against -max_buffer_percent (24 where it
+# reported 16 in one ECO round), so the share can end above the limit that was set from it
+proc report_hold_share {block} {
+  lassign [hold_area $block] hold_buffers hold_area cell_area
+  set share [expr {100.0 * $hold_area / $cell_area}]
+  puts [format "Hold buffers: %d, %.2f%% of cell area" $hold_buffers $share]
+  if {$share > 10.0} {
+    puts [format "Hold buffers take %.2f%% of the cell area, more than 10%%" $share]
+  }
+}
+
+# One mode's session
+proc mode_session_main {} {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source $::env(PLATFORM_TCL)
+  set ::env(CORNERS) $::env(MODE_CORNERS)
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(MODE_DATABASE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set block [ord::get_db_block]
+  set mode $::env(MODE_NAME)
+
+  # Parasitics come before the SDC, so that the port budgets count from the tree as it is
+  set parasitics $::env(MODE_PARASITICS)
+  if {$parasitics eq "extracted"} {
+    # Estimates first, so that nets an earlier mode left for the router are not left bare
+    estimate_parasitics -global_routing
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(OBJECTS_DIR)/mode_${mode}.spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    estimate_parasitics -$parasitics
+  }
+  set ::clock_tree_built 1
+  foreach sdc [dict get [sign_off_modes] $mode] {
+    read_sdc [file join $::env(PROJECT_ROOT) $sdc]
+  }
+  set_propagated_clock [all_clocks]
+
+  if {$::env(MODE_TASK) eq "report"} {
+    puts "Mode $mode, corner $::env(CORNERS), [file tail $::env(MODE_DATABASE)], $parasitics parasitics"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_checks -path_delay min -group_path_count 3 -format end -digits 1
+    report_hold_share $block
+    return
+  }
+
+  # Repair
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  if {[info exists ::env(CTS_HOLD_CELLS)]} {
+    unset_dont_use [get_lib_cells $::env(CTS_HOLD_CELLS)]
+  }
+  puts "Mode $mode before repair, corners $::env(CORNERS)"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  # An ECO repairs in place, so only the new and resized cells may move afterwards
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set incremental [expr {$::env(MODE_STEP) eq "eco" || $parasitics eq "global_routing"}]
+  if {$incremental} {
+    source [expr {[info exists ::env(FASTROUTE_TCL)] ? $::env(FASTROUTE_TCL) : "$::env(PLATFORM_DIR)/fastroute.tcl"}]
+    remove_fillers
+    global_route -start_incremental
+  }
+
+  set repair_args [expr {[info exists ::env(MODE_REPAIR_ARGS)] ? $::env(MODE_REPAIR_ARGS) : ""}]
+  if {$::env(MODE_STEP) ne "eco"} {
+    repair_timing_helper -setup {*}$repair_args
+  }
+
+  # Hold buffers may take at most 10% of the cell area, so the repair gets as many new
+  # buffers as the rest of that share holds, at the mean size of the buffers so far or,
+  # before the first, at the size of a BUFx2
+  lassign [hold_area $block] hold_buffers hold_area cell_area
+  set instances [llength [$block getInsts]]
+  if {$hold_buffers} {
+    set mean_buffer [expr {$hold_area / $hold_buffers}]
+  } else {
+    set smallest [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set mean_buffer [expr {[$smallest getWidth] * [$smallest getHeight]}]
+  }
+  set spare [expr {int((0.10 * $cell_area - $hold_area) / (0.9 * $mean_buffer))}]
+  set spare_percent [format %.2f [expr {100.0 * max($spare, 0) / $instances}]]
+  puts "Mode $mode: room for $spare more hold buffers ($spare_percent% of the instances)"
+  if {$spare > 0} {
+    if {[catch {repair_timing_helper -hold -max_buffer_percent $spare_percent {*}$repair_args} message]} {
+      puts "Mode $mode: hold repair stopped: $message"
+    }
+  }
+
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      dict set changed $name $inst
+    }
+  }
+  puts "Mode $mode: [dict size $changed] new or resized cells"
+
+  if {$::env(MODE_STEP) eq "eco"} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+
+    # Nets whose pins were added, moved or resized lose their wires and are routed again
+    set touched [dict create]
+    dict for {name inst} $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "Mode $mode: [dict size $touched] nets left for the router"
+  } else {
+    detailed_placement
+  }
+
+  # The touched nets may overflow a few global cells next to the hold buffers. The
+  # detailed router clears them, and its violation count is the check.
+  if {$incremental} {
+    global_route -end_incremental -allow_congestion
+  }
+  check_placement -verbose
+  global_connect
+
+  puts "Mode $mode after repair, corners $::env(CORNERS)"
+  if {$parasitics ne "extracted"} {
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+  }
+  report_hold_share $block
+  write_db $::env(MODE_DATABASE)
+}
+
+# Run by the flow on a stage's database, this file repairs every mode and reports them
+if {![info exists ::mode_procs_only]} {
+  if {[info exists ::env(MODE_TASK)]} {
+    mode_session_main
+  } elseif {[info exists ::env(MODE_STAGE)]} {
+    set database $::env(RESULTS_DIR)/$::env(MODE_STAGE).odb
+    repair_every_mode $database
+    report_every_mode $database
+  }
+}
