@@ -36,37 +36,21 @@ proc latency {pin offset} {
   list [expr {[get_property $pin arrival_max_rise] - $offset}] [expr {[get_property $pin arrival_min_rise] - $offset}]
 }
 
-# Whether a clock pin hangs below one of the controller's root muxes, found by walking back
-# through the clock cells that drive it. Nets already walked are remembered.
-proc behind_root {pin} {
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    return 0
+# The controller's own flops ahead of the root muxes: those that the core clock's port
+# buffer drives directly
+proc controller_flops {} {
+  set found {}
+  set buffer [get_pins -quiet core_clk_port/Y]
+  if {$buffer eq ""} {
+    return $found
   }
-  set name [get_full_name $net]
-  if {[dict exists $::root_of_net $name]} {
-    return [dict get $::root_of_net $name]
-  }
-  set driver [get_pins -quiet -leaf -of_objects $net -filter "direction == output"]
-  set found 0
-  if {[llength $driver] == 1} {
-    set inst [$driver instance]
-    if {[string match $::root_mux_pattern [get_full_name $inst]]} {
-      set found 1
-    } else {
-      foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
-        if {[llength [get_property $input clocks]] && [behind_root $input]} {
-          set found 1
-          break
-        }
-      }
+  foreach cell [get_fanout -from $buffer -flat -levels 1 -only_cells] {
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      dict set found [get_full_name $cell] 1
     }
   }
-  dict set ::root_of_net $name $found
   return $found
 }
-set root_mux_pattern u_clock_reset/u_root_*/u_cell
-set root_of_net {}
 
 # Insertion and skew of core_clk over every flop of both levels behind the root muxes, and
 # the split at the slice pins. The controller's own flops ahead of the muxes (the capture
@@ -76,6 +60,7 @@ proc core_clock {mode corner slices} {
   set early {}
   set controller {}
   set by_slice {}
+  set ahead [controller_flops]
   set table [open [file join $::work core_${mode}_$corner.tsv] w]
   puts $table "clock_pin\tlate_ps\tearly_ps\tgroup"
   foreach pin [sinks] {
@@ -84,7 +69,7 @@ proc core_clock {mode corner slices} {
     }
     lassign [latency $pin 0] max min
     set name [get_full_name $pin]
-    if {![behind_root $pin]} {
+    if {[dict exists $ahead [get_full_name [$pin instance]]]} {
       lappend controller $max
       puts $table [format "%s\t%.1f\t%.1f\tcontroller" $name $max $min]
       continue

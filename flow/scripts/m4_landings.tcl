@@ -11,6 +11,7 @@
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set via [$tech findVia VIA45]
+set m4 [$tech findLayer M4]
 set dbu [$block getDbUnitsPerMicron]
 set pitch [expr {round(0.058 * $dbu)}]
 set cut_width [expr {round(0.024 * $dbu)}]
@@ -76,6 +77,11 @@ foreach net [$block getNets] {
           for {set index 0} {$index < $count} {incr index} {
             odb::dbSBox_create $swire $via [expr {$first + $index * $pitch}] $y STRIPE
           }
+
+          # One 24 nm bar under the row, since the landings stand 12 nm apart, which is under
+          # the deck's 40 nm between M4 ends where the rail is not drawn
+          odb::dbSBox_create $swire $m4 [expr {$first - $landing_half}] [expr {$y - $cut_width / 2}] \
+            [expr {$last + $landing_half}] [expr {$y + $cut_width / 2}] STRIPE
           incr crossings
         }
       }
