@@ -100,7 +100,11 @@ once routed, so the top's flops land 42 ps after the slices on average and up to
 now match within 34.5 ps. The next run keeps the measured figures for the trunks and spines
 only.
 
+The clock report of f5c1468 stopped on a flag that OpenSTA's get_pins does not take
+(``-leaf``) while it looked for the controller's flops. It ran again with the script of the
+commit that records this pass, which takes them as the flops that the core clock's port
+buffer drives, and its figures are those above.
+
 The shift simulation passed through every chain in all four divider states on the final
 netlists (SCAN PASS), and the chain map ``doc/scan_map.tsv`` was written again from them.
-The clock edge test passed. The area report passed. The hand-off of this run is in
-``runs/signoff-04.rst`` below only as far as it ran.
+The clock edge test passed. The area report passed.
