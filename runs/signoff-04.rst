@@ -108,3 +108,12 @@ buffer drives, and its figures are those above.
 The shift simulation passed through every chain in all four divider states on the final
 netlists (SCAN PASS), and the chain map ``doc/scan_map.tsv`` was written again from them.
 The clock edge test passed. The area report passed.
+
+``make handoff`` ran on these results and wrote every view of the hand-off table with its
+manifest. Each view read back, apart from the power pictures and copies, which the manifest
+lists as not read back, and the six timing models. Those carry only the late clock-to-output
+delay, so in early analysis the top's model is up to 171.6 ps optimistic at SS
+(``grad_tready``) and the slice's up to 24.0 ps (``scan_out[3]``), which the read-back fails.
+Since the copy of the working tree had no git history, the manifest gives the commit as
+unknown.
+
