@@ -66,7 +66,8 @@ prints its figures as ``FIGURE name value`` lines.
    * - ``forwarding``
      - Beats of one row and bank at distances 4, 5 and 6, a one-cycle ``grad_tvalid`` gap
        inside a duplicate run, tiles whose first sparse row is 125, 126 or 127, the last
-       dense half followed at once by a sparse beat of the same row, and the accumulate
+       dense half followed at once by a sparse beat of the same row, the two halves of a
+       dense row 1 to 4 cycles apart with ``grad_tready`` held high, and the accumulate
        model's counterexamples.
      -
    * - ``framing``
@@ -78,7 +79,8 @@ prints its figures as ``FIGURE name value`` lines.
        All counters are read over AHB-Lite and the next tile is checked.
      -
    * - ``long_run``
-     - A run of 16,384 tokens, split into two words, then a clean batch.
+     - A run of 16,384 tokens, split into two words, a batch of 65,537 out-of-range tokens,
+       then a clean batch.
      -
    * - ``drain_stall``
      - ``drain_tready`` low at beat 0, in the middle and at beat 255 of a drain, in one-cycle
@@ -90,6 +92,9 @@ prints its figures as ``FIGURE name value`` lines.
        unmapped addresses, wrong sizes, unaligned addresses, IDLE and BUSY transfers, a read
        right after a write, two writes back to back, a configuration write while the engine
        is busy, ``ahb_hready`` driven by another slave, and a transfer during fabric reset.
+       Every cycle of ``ahb_hreadyout`` and ``ahb_hresp`` is checked against the wait state
+       and the ERROR response of *Interface*, section AHB-Lite transfers, with a fabric reset
+       in every cycle of a transfer and a write on the last edge of the reset.
      -
    * - ``reset_traffic``
      - A core reset during a replay and during a drain, a fabric reset during traffic, and in
@@ -98,7 +103,8 @@ prints its figures as ``FIGURE name value`` lines.
      -
    * - ``reset_min``
      - Both resets at their minimum length, alone and together, from a random start state,
-       and a reset in each cycle of a configuration round and of a snapshot round.
+       a reset in each cycle of a configuration round and of a snapshot round, and the core
+       released first with a token waiting while the fabric is still in reset.
      -
    * - ``random_1``, ``random_2``
      - Seeded random traffic against the model, short, with two seeds.
