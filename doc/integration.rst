@@ -9,18 +9,18 @@ takes M8 and M9 up to the bumps, so chip nets must route around the block rather
 it. The ports are defined in *Interface*. This document gives what the chip needs
 around them.
 
-Unless a table says otherwise, the figures come from the routed top of run 29, its sign-off
-(run 30) and the project's own sign-off scripts (run 31), all at commit bf1d957, timed on
-extracted parasitics. The block is not signed off. What is still open is listed in
+Unless a table says otherwise, the figures come from the routed top of run 36, its sign-off
+(run 38), the slice's sign-off (run 37) and the project's own sign-off scripts (run 39), all
+built from commit f5c1468 and timed on extracted parasitics. The block is not signed off. What is still open is listed in
 `Open items`_, and several figures here will change with the next run.
 
 Outline
 =======
 
-The die is 574.83 by 181.44 um with the core inset 2.16 um on every side (run 29). The
+The die is 574.83 by 186.84 um with the core inset 2.16 um on every side (run 36). The
 macros sit as below, in die coordinates with the origin at the southwest corner.
 
-.. list-table:: Macros, run 29
+.. list-table:: Macros, run 36
    :header-rows: 1
    :widths: 30 24 22 24
 
@@ -38,19 +38,19 @@ macros sit as below, in die coordinates with the origin at the southwest corner.
      - R0
    * - ``u_slice0``
      - 91.44 to 200.95
-     - 39.98 to 138.80
+     - 39.98 to 144.20
      - R0
    * - ``u_slice1``
      - 211.78 to 321.29
-     - 39.98 to 138.80
+     - 39.98 to 144.20
      - R0
    * - ``u_slice2``
      - 332.06 to 441.58
-     - 39.98 to 138.80
+     - 39.98 to 144.20
      - R0
    * - ``u_slice3``
      - 452.40 to 561.91
-     - 39.98 to 138.80
+     - 39.98 to 144.20
      - R0
 
 Pins
@@ -61,7 +61,7 @@ from the placement. The order is therefore not bit order and can change from run
 the chip must take pin positions from the routed layout of the run it integrates. Pins on the
 north and south edges are on M5 and those on the west and east edges on M4.
 
-.. list-table:: Pin positions, run 29
+.. list-table:: Pin positions, run 36
    :header-rows: 1
    :widths: 38 10 10 42
 
@@ -96,19 +96,19 @@ north and south edges are on M5 and those on the west and east edges on M4.
    * - ``fab_clk``, ``fab_rst_n``, ``test_mode``
      - west
      - M4
-     - y 135.7, 140.9 and 140.7
+     - y 123.1, 145.7 and 145.5
    * - ``ahb_*``
      - west
      - M4
-     - y 141.7 to 162.8, except ``ahb_htrans[0]`` at y 180.6
+     - y 156.7 to 169.1, except ``ahb_htrans[0]`` at y 186.1
    * - ``scan_en``, ``scan_in[7:0]``
      - west
      - M4
-     - y 95.1, and 24.6 to 171.6
+     - y 103.9, and 23.8 to 177.6
    * - ``scan_out[7:0]``, ``scan_ph0_out``
      - east
      - M4
-     - y 45.7 to 119.4
+     - y 45.6 to 122.6
 
 The drain halves sit under slices 1 and 2 because each half is a mux of two slices (0 and 2,
 then 1 and 3). The timing budgets assume each port faces a register of the neighbouring block
@@ -122,14 +122,14 @@ The block has one supply pair, VDD and VSS, at 0.63 V in the slow corner. Its M9
 grid has a strap of its own net under its pad. Below them are M8 straps at 12.5 um pitch and
 M7 straps at 10.8 um pitch over the slices' M6 supply pins. The grid expects bumps at 50 um
 pitch in a checkerboard, centred at (25 + 50i, 25 + 50j) um with VDD where i + j is even.
-Over the die that gives 44 bumps, 22 of each net, which the analysis models as 61 VDD and 60
-VSS feed points on the M9 straps under the pads (run 29). The static IR limit is measured from
+Over the die that gives 44 bumps, 22 of each net, which the analysis models as 198 feed points
+of each net on the M9 straps under the pads (run 38). The static IR limit is measured from
 the bumps, so any drop in the package and the bumps themselves is outside it.
 
-The grid has not met its limit in any analysis yet. The chip should plan for the largest
-current below.
+The grid meets its limits in every analysis below. The chip should plan for the largest
+current, because the RAM power in all of them is an estimate.
 
-.. list-table:: Supply current, commit bf1d957
+.. list-table:: Supply current, commit f5c1468
    :header-rows: 1
    :widths: 26 26 14 34
 
@@ -137,18 +137,19 @@ current below.
      - Power
      - Current per rail
      - Worst drop
-   * - Sign-off, functional, 1.0x (run 30)
-     - 338.1 mW, each slice at 75.0 mW from its own sign-off run
-     - 537 mA
-     - 5.53% VDD at ``u_slice1``, 4.86% VSS at ``u_slice2``, against 1.8%
-   * - Own IR script, functional peak, 1.25x (run 31)
-     - 1.25 x 154.9 mW, each slice at 30.6 mW
-     - 307 mA
-     - top 5.18% VDD and 6.54% VSS (share 2.25%), both levels 5.55% and 7.07% (limit 3%)
-   * - Own IR script, worst shift quarter, 1.25x (run 31)
-     - 1.25 x 60.8 mW
-     - 121 mA
-     - both levels 4.13% VDD and 4.80% VSS (limit 3%)
+   * - Sign-off, functional, 1.0x (run 38)
+     - 337.0 mW, each slice at 74.85 mW from its own sign-off run (run 37)
+     - 535 mA
+     - 1.06% VDD just north of ``u_slice2``, 1.39% VSS at the clock spine in the southwest
+       corner, against 1.8%
+   * - Own IR script, functional peak, 1.25x (run 39)
+     - 1.25 x 153.8 mW, each slice at 30.4 mW
+     - 305 mA
+     - top 1.02% VDD and 1.62% VSS (share 2.25%), both levels 1.30% and 1.93% (limit 3%)
+   * - Own IR script, worst shift quarter, 1.25x (run 39)
+     - 1.25 x 59.9 mW
+     - 119 mA
+     - both levels 1.14% VDD and 1.58% VSS (limit 3%)
 
 The two functional figures differ in the accumulator RAMs. The sign-off takes their power from
 the kit's Liberty view, which gives 60.4 mW for a slice's eight RAMs, while our script uses
@@ -191,7 +192,7 @@ run, and ``fab_clk`` is not used.
 The spine should balance each engine against the mean arrival at its port registers, because
 the port budgets below are measured from that edge. The insertion delays from the pin are:
 
-.. list-table:: Insertion delay from the clock pin in ps, run 31
+.. list-table:: Insertion delay from the clock pin in ps, run 39
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -200,32 +201,33 @@ the port budgets below are measured from that edge. The insertion delays from th
      - All flops, mean (SS, FF)
      - All flops, latest (SS, FF)
    * - ``core_clk``, functional
-     - 569.1, 339.0
-     - 617.8, 364.8
-     - 666.1, 395.1
+     - 558.0, 355.1
+     - 580.3, 355.4
+     - 718.4, 467.4
    * - ``core_clk``, capture
-     - 622.9, 361.7
-     - 665.1, 387.2
-     - 720.6, 417.9
+     - 605.5, 375.6
+     - 630.5, 379.0
+     - 767.0, 491.3
    * - ``fab_clk``, functional
-     - 576.5, 330.4
+     - 524.0, 306.1
      -
      -
    * - ``shift_ph0``, shift
-     - 723.4, 400.2
-     - 766.2, 435.7
-     - 819.0, 468.2
+     - 675.8, 373.9
+     - 734.5, 429.6
+     - 818.9, 498.6
    * - ``shift_ph3``, shift
-     - 657.1, 389.1
-     - 704.7, 416.2
-     - 723.0, 431.4
+     - 648.1, 393.8
+     - 694.6, 420.3
+     - 709.8, 437.1
 
 The shift rows are counted from the ``test_clk`` edge at which the phase rises (edge k of a
-round for ``shift_ph`` k). Ten controller flops on ``core_clk`` sit at about 20 ps, ahead of
-the root muxes, and are counted in the core rows, where they barely move the mean. The
-specification
-allows 600 ps of core insertion and 100 ps of skew. The routed top has 666.1 ps and 125.3 ps at
-SS without those ten flops (run 31), so the insertion will still change.
+round for ``shift_ph`` k). Ten controller flops on ``core_clk`` sit at about 32 ps at SS, ahead
+of the root muxes, and are counted in the core rows, where they barely move the mean. The
+specification allows 600 ps of core insertion and 100 ps of skew. The routed top has 718.4 ps
+and 186.7 ps at SS without those ten flops, which have 5.8 ps of skew as a group of their own
+(run 39). Of the 718.4 ps, 347.7 ps are in the top's trunk and 248.7 ps in the slice's tree,
+so the insertion will still change.
 
 Port budgets
 ============
@@ -241,7 +243,7 @@ block's port registers, and holds both ways. The minimum delay outside is taken 
      - Ports
      - Clock
      - Budget
-     - Worst path at these ports, run 30
+     - Worst path at these ports, run 38
    * - Gradient in
      - ``grad_*``
      - ``core_clk``
@@ -251,22 +253,23 @@ block's port registers, and holds both ways. The minimum delay outside is taken 
      - ``idx_*``
      - ``core_clk``
      - 400 ps
-     - hold -1.1 ps at SS on ``idx_tdata[0]``
+     -
    * - Drain out
      - ``drain_*``
      - ``core_clk``
      - 420 ps
-     -
+     - setup -50.2 ps in functional mode and -57.2 ps in capture at SS, from ``drain_tready``
+       to the enable of a clock-gate clone
    * - Registers
      - ``ahb_*``
      - ``fab_clk``
      - 550 ps
-     - capture setup -133.2 ps into the slave and -254.9 ps at ``ahb_hrdata``, both at SS
+     -
    * - Scan in
      - ``scan_in``
      - ``shift_ph0``
      - 1.6 ns
-     - hold -100.0 ps at SS
+     - hold -61.7 ps at SS on ``scan_in[4]``
    * - Scan out
      - ``scan_out``
      - ``shift_ph3``
@@ -276,8 +279,10 @@ block's port registers, and holds both ways. The minimum delay outside is taken 
 ``test_mode`` is static, ``scan_en`` is sampled through a synchronizer on ``test_clk``, and
 both resets are asynchronous, so none of them has a budget. The sign-off names only the
 worst path of each check, so an empty cell means that no worst path ran through those ports,
-not that every path met. The misses in the AHB-Lite row are what the wait state described in
-`Register bus`_ is meant to remove.
+not that every path met. With the wait state described in `Register bus`_, the
+capture-mode paths at the AHB-Lite ports meet timing (run 38). The drain miss ends at a clock
+gate clone whose clock arrives about 100 ps ahead of its flops, and it is not an AHB-Lite
+path.
 
 Resets
 ======
@@ -346,9 +351,9 @@ the master sees neither.
   gives the cycle with ``ahb_hready`` high that the minimum length of a fabric reset asks
   for.
 
-This slave was changed after the RTL freeze (*Specification*, section RTL freeze). Runs 29 to
-31 were made with the earlier zero-wait slave at commit bf1d957, and the new one has not been
-through layout yet.
+This slave was changed after the RTL freeze (*Specification*, section RTL freeze). It has been
+through layout in runs 36 to 38 at commit f5c1468, and its capture-mode paths meet timing in
+the top's sign-off (run 38).
 
 Test controller
 ===============
@@ -362,7 +367,8 @@ tester follows these rules, with edges counted in rising edges of ``test_clk``:
    phase runs. With ``test_mode`` high and ``scan_en`` low, run ``test_clk`` for at least 22
    cycles so that the controller and the divider reach their idle state. Keep ``core_clk``
    running from then on.
-2. Raise ``scan_en`` with setup before a ``test_clk`` edge S. Edge 0 is then S + 1. The
+2. Raise ``scan_en`` with setup (136.5 ps at SS, 82.3 ps at FF, run 39) before a
+   ``test_clk`` edge S. Edge 0 is then S + 1. The
    first ``shift_ph0`` to ``shift_ph3`` pulses rise at edges 6, 7, 8 and 9, and then every
    4 edges.
 3. To shift N times, lower ``scan_en`` so that the fall's edge 0 is 4N + 2 to 4N + 5 edges
@@ -372,14 +378,18 @@ tester follows these rules, with edges counted in rising edges of ``test_clk``:
    first comes 7.1 to 8.1 ns after the scan enable falls. A new rise of ``scan_en`` is taken
    at most 22 edges after the fall's edge 0.
 5. Change ``scan_in`` within 1.6 ns after a ``shift_ph0`` rise as it reaches the first chain
-   flops (723.4 ps after its ``test_clk`` edge at SS and 400.2 ps at FF, run 31). The hold
-   check misses by 100.0 ps at SS (run 30), so until that is repaired change it no sooner
-   than 0.1 ns after that point.
-6. Strobe ``scan_out`` from 2.4 ns after a ``shift_ph3`` rise at slice 3's last flops (657.1
-   ps after its ``test_clk`` edge at SS, 389.1 ps at FF) until the next rise.
+   flops (675.8 ps after its ``test_clk`` edge at SS and 373.9 ps at FF, run 39). The hold
+   check misses by 61.7 ps at SS (run 38), so until that is repaired change it no sooner
+   than 723.9 ps after that ``test_clk`` edge at SS and 399.4 ps at FF, the worst hold
+   figures of the hand-off's scan timing (run 39).
+6. Strobe ``scan_out`` from 2.4 ns after a ``shift_ph3`` rise at slice 3's last flops (648.1
+   ps after its ``test_clk`` edge at SS, 393.8 ps at FF, run 39) until the next rise. The
+   hand-off's scan timing has ``scan_out`` change 730.5 to 877.2 ps after that edge at SS
+   and 437.0 to 520.1 ps at FF.
 
 ``scan_ph0_out`` is the engine's gated ``shift_ph0``. It pulses once per shift, so the
-tester can count shifts by it. Its offset from the internal phases has not been measured.
+tester can count shifts by it. Its rising edge leaves the pin 673.4 to 765.5 ps after the ``test_clk``
+edge at SS and 407.5 to 462.1 ps at FF (run 39).
 
 There are eight chains. Chain i enters at ``scan_in[i]``, runs through a segment of the top's
 flops on ``shift_ph0`` (core-domain flops first, then fabric-domain flops), then through slice
@@ -387,7 +397,7 @@ flops on ``shift_ph0`` (core-domain flops first, then fabric-domain flops), then
 slice 3's chain i, and leaves at ``scan_out[i]``. The scan flops are SDFH with only a QN
 output, so the data inverts at each flop.
 
-.. list-table:: Chains, from the routed netlists of run 29 and run 27
+.. list-table:: Chains, from the routed netlists of run 36 and run 33
    :header-rows: 1
    :widths: 22 18 60
 
@@ -396,8 +406,8 @@ output, so the data inverts at each flop.
      - Flops
    * - Top
      - ``shift_ph0``
-     - 1,047 on chain 0, 1,046 on chain 1, 1,050 on chains 2 to 7 (8,393 in all, 7,918 on
-       the core root and 475 on the fabric root)
+     - 1,050 on chains 0 and 1, 1,054 on chains 2 to 6, 1,053 on chain 7 (8,423 in all,
+       7,918 on the core root and 505 on the fabric root)
    * - Slice 0
      - ``shift_ph0``
      - 388 on chains 0 and 1, 387 on chains 2 to 7 (3,098 in all)
@@ -406,20 +416,20 @@ output, so the data inverts at each flop.
      - as slice 0
    * - Whole chain
      -
-     - 2,599 on chain 0 and 2,598 on chains 1 to 7. ``scan_out[0]`` inverts ``scan_in[0]``,
+     - 2,602 on chains 0 to 6 and 2,601 on chain 7. ``scan_out[7]`` inverts ``scan_in[7]``,
        and the other seven chains pass it through uninverted.
 
 The lockups are DLLx1 latches, transparent while their clock is low and clocked by the sending
 slice's phase. They sit in the channels between slices, three per chain and 24 in all. The
 chain and phase map gives every element of every chain in order, with its phase, clock root,
 polarity and instance. It is written from the final netlists by ``scripts/scan_map.py``, and
-the shift simulation on the final netlists passed through every chain (run 31). In shift the
+the shift simulation on the final netlists passed through every chain (run 39). In shift the
 RAMs are held idle. The divider and controller flops are not on any chain.
 
 Hand-off views
 ==============
 
-``make flow-handoff`` copies these views from the routed databases of one run:
+``make handoff`` copies these views from the routed databases of one run:
 
 .. list-table::
    :header-rows: 1
@@ -438,12 +448,19 @@ Hand-off views
        capture, shift) are in ``constraints/``
    * - Slice abstract and timing model
      - LEF and Liberty (slow, typical, fast) of ``gme_slice``
+   * - Top abstract and timing model
+     - LEF of ``gme_top``, and Liberty (slow, typical, fast) of its functional mode
+   * - Scan timing
+     - setup, hold and output change of every scan port against ``test_clk``
    * - Chain and phase map
      - as described in `Test controller`_
 
-An abstract (LEF) and a timing model (Liberty) of ``gme_top`` itself are not built yet. Until
-they are, the chip reads the top's pins and blockages from its GDS or routed DEF, and its
-timing from the netlist with SPEF.
+The timing models carry only the late clock-to-output delay, so their early arcs are
+optimistic. Against flat timing with extracted parasitics the top's model is up to 171.6 ps
+early at SS (``grad_tready``), 107.2 ps at TT and 80.3 ps at FF (``ahb_hresp``), and the
+slice's up to 24.0 ps (``scan_out[3]``). Every other view reads back cleanly (run 39). Until
+the early arcs are repaired, the chip should take its hold timing at the engine's ports from
+the netlist with SPEF.
 
 Open items
 ==========
@@ -454,40 +471,49 @@ Some figures rest on estimates:
   views only. They carry a 10% derate.
 * All power and IR figures, because the RAM power is either the kit's Liberty figure or the
   specification's estimate (see `Power`_).
-* The top's sign-off timing (run 30), which reads each slice through its Liberty timing model.
-  Our flat timing of both levels (run 31) gives setup -22.1 ps in functional mode and -252.3
-  ps in capture at SS, and hold -35.4 ps in functional mode, -49.2 ps in capture and -95.5 ps
-  in shift at SS.
+* The top's sign-off timing (run 38), which reads each slice through its Liberty timing model.
+  Our flat timing of both levels (run 39) gives setup -19.2 ps in functional mode and -33.1
+  ps in capture at SS, and hold -99.6 ps at SS and -97.0 ps at FF in every mode.
 * The top's placement, routing and DRC, which see each slice as its LEF abstract.
 
-The slice is signed off (SIGNOFF PASS, run 28). The top's sign-off fails (run 30), and these
-misses stand in the pending list of the sign-off configuration with their figures:
+The slice is signed off (SIGNOFF PASS, run 37). The top's sign-off fails (run 38). The table
+gives the items of the pending list in the sign-off configuration with their figures. Static
+IR, equivalence and area were in that list after the first pass and are now met.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - Item
-     - Figure, commit bf1d957
+     - Figure, commit f5c1468
    * - Timing
-     - functional setup -17.9 ps and hold -14.7 ps at FF; capture setup -133.2 ps, output
-       -254.9 ps and hold -49.2 ps; shift hold -100.0 ps from ``scan_in`` (run 30)
+     - setup -50.2 ps in functional mode and -57.2 ps in capture at SS, both from
+       ``drain_tready`` to the enable of the clock-gate clone ``u_drain/u_gate_out/u_cell_r8_0``.
+       Hold -73.1 ps at FF in every mode, worst from ``u_slice2/scan_out[0]`` to a lockup
+       (1,026 endpoints in functional mode), and -61.7 ps at SS in shift from ``scan_in[4]``
+       (run 38)
    * - Clocks
-     - insertion 666.1 ps against 600 ps, skew 125.3 ps against 100 ps, a core port register
-       72.2 ps from the mean against 50 ps (run 31). ``core_clk`` and ``test_clk`` reach 10
-       and 21 controller flops with no tree and no port buffer (run 30)
+     - insertion 718.4 ps against 600 ps, skew 186.7 ps against 100 ps, a core port register
+       64.6 ps from the mean against 50 ps, and a shift phase separation of 731.5 ps at SS
+       (824.3 ps at FF) against 800 ps (run 39). The sign-off's clock checks pass (run 38)
    * - Electrical
-     - slew up to 0.969 ns at the scan-enable pins of the drain's clock-gate clones, 474 pins
-       over 0.32 ns at SS (run 30)
+     - 224 pins over 0.32 ns at SS in every mode, worst 0.460 ns at a driver of the
+       broadcast's long nets. The clock-gate clones' enable nets, 0.969 ns after the first
+       pass, are repaired (run 38)
    * - Static IR
-     - see `Power`_ (runs 30 and 31)
+     - met at both levels, see `Power`_ (runs 38 and 39)
    * - DRC
-     - 773 markers of rule M4.W.3, most on the slices' RAM rows (run 30)
+     - 2,328 markers of rule M4.S.2 in the 221 of 1,102 windows that the deck ran on, at the
+       VIA45 landings of the RAM rails on the slices' RAM rows (run 38). The deck found no
+       marker of M4.W.3, the first pass's rule, in those windows
    * - Equivalence
-     - the eight scan inputs of ``u_slice0``, which the flow rewires, cannot be named to the
-       check. The shift simulation through every chain stands in (run 31)
+     - passes with the eight scan inputs of ``u_slice0``, which the flow rewires, held at 0
+       (run 38). The shift simulation through every chain covers the scan paths (run 39)
    * - Area
-     - slice utilization 57.07% against 54% (run 31)
+     - slice utilization 53.71% against 54%, met (run 39)
+   * - Hand-off
+     - the timing models' early clock-to-output arcs, up to 171.6 ps optimistic at SS (see
+       `Hand-off views`_, run 39)
 
-The pin positions, insertion delays, IR figures and AHB-Lite timing above will all change with
-the next run of the top.
+The pin positions, insertion delays and timing figures above will change with the next run of
+the top.
