@@ -34,7 +34,7 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,commit
 33,gme_slice,final (VIA45 rows on the RAM rails),+10.5,0,+2.2,0,0,3338,26473,f5c1468,16-slice-outline-and-ram-vias
 34,gme_top,clock tree only (port buffers; calibrated clock wires; 120 um stages),,,,,,,,uncommitted,17-top-clock-tree
 35,gme_top,global route trial (tree of run 34 with per-gate delays; flow SDC),-93.6,-1372.1,,0,,,,uncommitted,17-top-clock-tree
-37,gme_slice,sign-off (SIGNOFF PASS; recorded),+11.9,0,+2.2,0,0,3338,26473,f5c1468,signoff-04
 36,gme_top,final (flow SDC: setup and hold at the slow and fast corners),-39.4,-93.7,-73.1,0,0,5577,36721,f5c1468,17-top-clock-tree
+37,gme_slice,sign-off (SIGNOFF PASS; recorded),+11.9,0,+2.2,0,0,3338,26473,f5c1468,signoff-04
 38,gme_top,sign-off (FAIL; misses in signoff/pending),-57.2,,-73.1,0,,5577,36721,f5c1468,signoff-04
 39,both,own scripts on the routed levels (flat timing; clock; area; IR; shift simulation),-33.1,,-99.6,,,,,f5c1468,signoff-04
