@@ -84,6 +84,9 @@ if {[info exists ::env(MODE_TASK)]} {
   } else {
     puts "Hold ECO: no mode changed a cell; the routed database stands"
   }
+  # The route moves hold at a few endpoints; what it leaves, threshold-voltage twins mend
+  # without a new wire (vt_swap.tcl)
+  vt_swap_every_mode $database
   if {![info exists ::env(MODE_REPORT)] || $::env(MODE_REPORT)} {
     report_every_mode $database
   }

@@ -4,6 +4,8 @@
 # pins, which OpenSTA can neither replace nor unset, and the modes give the same ports
 # different clocks.
 
+source [file dirname [info script]]/vt_swap.tcl
+
 # Sign-off modes and their SDC files, in the order of the sign-off configuration
 proc sign_off_modes {} {
   set modes [dict create]
@@ -40,6 +42,15 @@ proc repair_every_mode {database} {
   dict for {mode files} [sign_off_modes] {
     foreach corners [mode_corner_sets $mode] {
       mode_session repair $mode $corners $database
+    }
+  }
+}
+
+# The hold misses that a route left, in every mode, by threshold-voltage twins (vt_swap.tcl)
+proc vt_swap_every_mode {database} {
+  dict for {mode files} [sign_off_modes] {
+    foreach corners [mode_corner_sets $mode] {
+      mode_session vtswap $mode $corners $database
     }
   }
 }
@@ -124,6 +135,13 @@ proc mode_session_main {} {
     read_sdc [file join $::env(PROJECT_ROOT) $sdc]
   }
   set_propagated_clock [all_clocks]
+
+  if {$::env(MODE_TASK) eq "vtswap"} {
+    vt_swap_hold $block $mode
+    report_hold_share $block
+    write_db $::env(MODE_DATABASE)
+    return
+  }
 
   if {$::env(MODE_TASK) eq "report"} {
     puts "Mode $mode, corner $::env(CORNERS), [file tail $::env(MODE_DATABASE)], $parasitics parasitics"
