@@ -1238,7 +1238,16 @@ on the routed and extracted database with 15 ps, which also repairs slew and cap
 hold ECO, ``flow/scripts/hold_eco.tcl``). Routing took up to 23 ps of the global routes' hold
 margin in run 46. Where the ECO changes a cell, the whole top is routed again, since the
 detailed router here cannot route a few new nets among routed ones (run 50), and that route
-moved hold by up to 11 ps (run 53). Where the ECO changes no cell, the routed database stands.
+moved hold by up to 11 ps (run 53) and, in the clean ``make signoff`` of 2bc6093, by 21.7 ps
+at one scan hop in the fabric domain, which then missed hold by 6.7 ps at FF (run 65). Where
+the ECO changes no cell, the routed database stands. What the route leaves, the last step
+mends without a new wire (``flow/scripts/vt_swap.tcl``): each cell on a path that misses hold
+by less than 2 ps of margin may take its RVT twin, which has the LVT cell's pins and
+obstructions and only another threshold-voltage implant, and the twin is kept only where the
+endpoint gains and the mode's worst setup stays at least at the smaller of its slack and
+5 ps. The sessions only list their twins, and a last session that reads no parasitics
+writes them, since ``extract_parasitics`` drops the routed wires' patches (run 70). On run
+65's database one flop took its twin and the hop went from -6.7 to +5.0 ps (run 69).
 
 RTL freeze
 ==========

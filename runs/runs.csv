@@ -61,3 +61,11 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,commit
 60,gme_top,tree step with CLOCK_PAD_ROUTED_PS = 4 (not routed),-11.4,,+6.1,,,,,uncommitted,19-routed-eco-and-flat-timing
 61,gme_top,sign-off of run 56 again with the updated pending list,+21.4,,+1.9,0,0,5651,37319,22ec361,19-routed-eco-and-flat-timing
 62,gme_top,detailed route of run 60's tree step without the routed ECO (timed with OpenROAD's extraction and the sign-off SDC of func at SS only),+34.7,,+0.7,0,,,,uncommitted,19-routed-eco-and-flat-timing
+63,gme_slice,final (make signoff from a clean checkout; the figures of run 40 to the last digit),+11.9,0,+2.2,0,0,3338,26473,2bc6093,20-clean-make-signoff
+64,gme_slice,sign-off (SIGNOFF PASS),+11.9,0,+2.2,0,0,3338,26473,2bc6093,20-clean-make-signoff
+65,gme_top,final (make signoff from a clean checkout; one routed ECO round with 15 ps of hold margin; routed again),+18.4,0,-6.7,0,0,5574,36306,2bc6093,20-clean-make-signoff
+66,gme_top,sign-off of run 65 (FAIL: hold at one scan hop; clocks open on port skew),+18.4,,-6.7,0,0,5574,36306,2bc6093,20-clean-make-signoff
+67,both,own scripts on run 65 (flat timing misses hold at the one hop; clock report fails; area; IR; shift simulation; clock edges),+12.5,,-6.7,,,,,2bc6093,20-clean-make-signoff
+68,both,hand-off views of run 65,,,,,,,,2bc6093,20-clean-make-signoff
+69,gme_top,final (threshold-voltage swap on run 65's routed database by stage; written after extraction),+18.4,0,+3.7,0,,5574,36306,be33f42,20-clean-make-signoff
+70,gme_top,sign-off of run 69 (stopped: routing fails on 31742 M2 min-area markers and corner spacing; the wires' patches were lost),,,,,,,,be33f42,20-clean-make-signoff

@@ -46,12 +46,18 @@ proc repair_every_mode {database} {
   }
 }
 
-# The hold misses that a route left, in every mode, by threshold-voltage twins (vt_swap.tcl)
+# The hold misses that a route left, in every mode, by threshold-voltage twins (vt_swap.tcl).
+# Each session lists its twins, and a last session that reads no parasitics writes them all.
 proc vt_swap_every_mode {database} {
+  set ::env(VT_SWAP_LIST) [file rootname $database].vtswap
+  file delete -force $::env(VT_SWAP_LIST)
   dict for {mode files} [sign_off_modes] {
     foreach corners [mode_corner_sets $mode] {
       mode_session vtswap $mode $corners $database
     }
+  }
+  if {[file exists $::env(VT_SWAP_LIST)] && [file size $::env(VT_SWAP_LIST)]} {
+    mode_session vtwrite all $::env(CORNERS) $database
   }
 }
 
@@ -106,6 +112,17 @@ proc mode_session_main {} {
   set block [ord::get_db_block]
   set mode $::env(MODE_NAME)
 
+  # The twins that earlier sessions chose go in before any parasitics are read. Only the
+  # session that writes them reads none: extract_parasitics drops the routed wires' patches,
+  # and a database written after it broke the min-area rule on M2 31,742 times (run 70).
+  if {$::env(MODE_TASK) in {vtswap vtwrite}} {
+    vt_swap_apply $block
+    if {$::env(MODE_TASK) eq "vtwrite"} {
+      write_db $::env(MODE_DATABASE)
+      return
+    }
+  }
+
   # Parasitics come before the SDC, so that the port budgets count from the tree as it is
   set parasitics $::env(MODE_PARASITICS)
   if {$parasitics eq "extracted"} {
@@ -138,8 +155,6 @@ proc mode_session_main {} {
 
   if {$::env(MODE_TASK) eq "vtswap"} {
     vt_swap_hold $block $mode
-    report_hold_share $block
-    write_db $::env(MODE_DATABASE)
     return
   }
 

@@ -8,7 +8,28 @@
 # the same pins and obstructions and differ only in the threshold-voltage implant, so the
 # routed wires stand as they are and only the GDS changes. A twin is kept only where the
 # endpoint gains and setup in the session's mode stays at least at the smaller of its slack
-# before and VT_SWAP_SETUP_MARGIN.
+# before and VT_SWAP_SETUP_MARGIN. The sessions only list their twins in VT_SWAP_LIST; the
+# database is written by a session that reads no parasitics (mode_repair.tcl).
+
+# The twins listed in VT_SWAP_LIST, a line for each with the instance and the master
+proc vt_swap_apply {block} {
+  if {![file exists $::env(VT_SWAP_LIST)]} {
+    return
+  }
+  set file [open $::env(VT_SWAP_LIST)]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  foreach line $lines {
+    lassign $line name twin
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $twin]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 985 "Vt swap: no instance $name or master $twin in the database"
+    }
+    $inst swapMaster $master
+  }
+  puts "Vt swap: [llength $lines] twins from earlier sessions applied"
+}
 
 # The name of the RVT twin of an LVT master, or nothing
 proc vt_swap_twin {master_name} {
@@ -101,6 +122,9 @@ proc vt_swap_hold {block mode} {
               $cell_name $master $twin $end_name $slack $gained $setup [expr {$kept ? "kept" : "undone"}]]
       if {$kept} {
         incr swapped
+        set file [open $::env(VT_SWAP_LIST) a]
+        puts $file [list [[sta::sta_to_db_inst $cell] getName] $twin]
+        close $file
         if {$gained >= $hold_margin} {
           break
         }

@@ -10,54 +10,52 @@ RAMs), placed four times. Full scan runs with four staggered shift phases.
 
 ![gme_top after routing](runs/gme_top_routed.png)
 
-The design is **not signed off**. The figures below come from the fourth pass (runs 50 to
-60, in the run record *Gate clones, lockup buffers, routed ECO and flat timing across the
-slice pins*): the slice from the files of commit 8ecca5b (its scripts have not changed for
-the slice since), the top placed from those of 715d9ec (run 45), built from its tree step to
-its final database with those of 30ac3c9 (runs 51 and 52) and given a second routed hold
-ECO with 15 ps of margin (run 56, the scripts and margin of this commit). The project's own
-scripts ran with the joined SPEFs of 1eacc74 (run 58). All were built by stage from copies of
-the working tree, not by one `make signoff` from a clean checkout. The slice gives **SIGNOFF
-PASS** (run 41). The top is routed to GDS, and its sign-off (run 57) meets setup, hold, slew,
-capacitance, DRC and IR in every mode and corner; the one check still open is clocks, port
-skew 54.8 ps against 50 ps at 50 of the drain's output registers. Run 57 printed SIGNOFF FAIL
-because its pending list still held the slack and electrical rows, under which nothing failed
-any more; those rows are removed, and run 61 on the same database with this list ends in SIGNOFF
-OPEN (29 checks pass, clocks open). The project's flat timing passes in every mode at both corners; its
-clock report fails on insertion (641.6 ps) and skew (138.7 ps). Since these runs the tree
-step counts about 4 ps of routed delay for each delay cell (`CLOCK_PAD_ROUTED_PS`), which
-narrowed the spread of the drain's output registers on a detailed route without the ECO (run
-62); no sign-off has seen such a database yet. The RTL was frozen at
-93e14b6; the one change since, the AHB-Lite wait state, is listed with its reason in the
-specification's RTL freeze section.
+The design is **not signed off**. The figures below come from one `make -j2 signoff` from a
+clean checkout of commit 2bc6093 (runs 63 to 68, in the run record *make signoff from a clean
+checkout, and a threshold-voltage swap after the last route*). The slice gives **SIGNOFF
+PASS** (run 64) with the figures of run 41 to the last digit. The top ended **SIGNOFF FAIL**
+(run 66): hold misses by 6.7 ps at FF at one scan hop in the fabric domain, which the
+routed ECO's full route moved by 21.7 ps, and clocks are open on port skew (65.7 ps against
+50 ps at 78 of the drain's output registers); setup, slew, capacitance, DRC, IR and every
+other check pass. Since that run the flow ends with a threshold-voltage swap
+(`flow/scripts/vt_swap.tcl`, commit be33f42 and the commit that carries this README): on
+run 65's routed database one flop took its RVT twin, which has the same pins, and the hop
+went to +5.0 ps with setup unchanged (run 69). The first sign-off of that database (run 70)
+found the wires' patches lost, since the sessions wrote it after extraction; the swap now
+writes its twins from a session that reads no parasitics, and that database has not yet
+been signed off. The project's flat timing misses hold at the same hop and passes setup in
+every mode; its clock report fails on skew (139.3 ps), capture insertion (649.4 ps) and
+the trunk and slice tree shares, while functional insertion at SS is 598.9 ps against 600.
+The RTL was frozen at 93e14b6; the one change since, the AHB-Lite wait state, is listed with
+its reason in the specification's RTL freeze section.
 
 ## Targets and results
 
-Figures name the run in `runs/runs.csv`. Runs 41 and 56 to 61 are the routed levels, timed on
-extracted parasitics. RAM timing rests on typical-only views, so every figure through a RAM
-is an estimate.
+Figures name the run in `runs/runs.csv`. Runs 63 to 68 are one `make -j2 signoff` from a
+clean checkout of 2bc6093, timed on extracted parasitics. RAM timing rests on typical-only
+views, so every figure through a RAM is an estimate.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0 GHz core, 800 MHz fabric | func setup at SS: slice +11.9 ps; top +21.4 ps (sign-off), +22.0 ps (flat timing) | runs 41, 57, 58; 8ecca5b, 30ac3c9 |
-| capture and shift modes | closed at both corners | slice met; top met in both (capture setup +19.2 ps, shift +57.6 ps at SS in flat timing) | runs 41, 57, 58 |
-| hold | closed, both corners, every phase boundary | slice +2.2 ps; top +1.9 ps at FF in every mode (sign-off and flat timing); lockup chain crossings 1,011.9 ps | runs 41, 57, 58 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 41, 8ecca5b |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, clocks open on port skew (see `signoff/pending`) | run 61, 22ec361 |
-| static IR at 1.25x, from the bumps | 3% per rail (slice 0.75%, top 2.25%) | functional peak, both levels 1.33% VDD and 1.32% VSS; shift 1.29% and 1.25%. Sign-off at 1.0x from the bumps: slice 0.25%, top 1.01% | runs 41, 57, 58 |
-| core insertion | at most 600 ps | 641.6 ps at SS (trunk 362.0 ps, slice tree 264.6 ps); 689.2 ps in capture | run 58 |
-| skew | at most 100 ps | 138.7 ps at SS, 76.0 ps at FF, over the flops behind the root muxes; the controller's flops (3.3 ps) and the 24 lockups (414.3 to 445.9 ps) are groups of their own | run 58 |
-| shift phase separation | at least 800 ps | 828.9 ps at SS and 895.6 ps at FF over every flop; chain crossings through the lockups 1,011.9 ps | run 58 |
-| distinct rows | one beat per cycle | 1000 beats per 1000 cycles | bench test=sustained, runs 41, 57 |
-| duplicate rows | at most 5 cycles a beat | 4 cycles a beat | bench test=sustained, runs 41, 57 |
-| cells, slice | about 26,000, 8 macros | 22,065 synthesized, 26,473 placed (LANES = 8, the most allowed) | run 40, 8ecca5b |
-| cells, top own | about 16,000, 2 macros | 25,257 synthesized, 37,319 routed (by unit in the specification) | runs 56, 57 |
-| slice outline | 54% utilization | die 109.512 x 104.220 um (11,413 um2), 53.71% routed | run 40 |
-| top outline | 3:1, channels at most 12 um | die 574.830 x 186.840 um (107,401 um2), 56.05% routed, channels 10.8 um | runs 57, 58 |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 58 |
-| hold buffers | at most 10% of cell area | slice 6.93%, top 9.38% | run 58 |
-| mutants caught | 26 of 30, 14 of 20 | top 27 and 19, slice 29 and 17 | runs 41, 57 |
-| coverage | 90% of lines and branches | top 99.4% and 99.7%, slice 100% and 100% | runs 41, 57 |
+| clock | 1.0 GHz core, 800 MHz fabric | func setup at SS: slice +11.9 ps; top +18.4 ps (sign-off), +14.5 ps (flat timing) | runs 64, 66, 67; 2bc6093 |
+| capture and shift modes | closed at both corners | slice met; top setup met in both (capture +12.5 ps, shift +66.5 ps at SS in flat timing); hold as below | runs 64, 66, 67 |
+| hold | closed, both corners, every phase boundary | slice +2.2 ps; top -6.7 ps at FF at one scan hop in every mode (sign-off and flat timing), +5.0 ps there after the threshold-voltage swap (run 69, not yet signed off); lockup chain crossings 1,028.2 ps | runs 64, 66, 67, 69 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 64, 2bc6093 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, slack fails (the one hop), clocks open on port skew (see `signoff/pending`) | run 66, 2bc6093 |
+| static IR at 1.25x, from the bumps | 3% per rail (slice 0.75%, top 2.25%) | functional peak, both levels 1.34% VDD and 1.37% VSS; shift 1.19% and 1.28%. Sign-off at 1.0x from the bumps: slice 0.25%, top 1.01% | runs 64, 66, 67 |
+| core insertion | at most 600 ps | 598.9 ps at SS in func (trunk 336.7 ps, slice tree 263.9 ps); 649.4 ps in capture | run 67 |
+| skew | at most 100 ps | 139.3 ps at SS, 98.1 ps at FF, over the flops behind the root muxes; the controller's flops (3.8 ps) and the lockups are groups of their own | run 67 |
+| shift phase separation | at least 800 ps | 833.8 ps at SS and 887.8 ps at FF over every flop; chain crossings through the lockups 1,028.2 ps | run 67 |
+| distinct rows | one beat per cycle | 1000 beats per 1000 cycles | bench test=sustained, runs 64, 66 |
+| duplicate rows | at most 5 cycles a beat | 4 cycles a beat | bench test=sustained, runs 64, 66 |
+| cells, slice | about 26,000, 8 macros | 22,065 synthesized, 26,473 placed (LANES = 8, the most allowed) | run 63, 2bc6093 |
+| cells, top own | about 16,000, 2 macros | 25,257 synthesized, 36,306 routed (by unit in the specification) | runs 65, 66 |
+| slice outline | 54% utilization | die 109.512 x 104.220 um (11,413 um2), 53.71% routed | run 63 |
+| top outline | 3:1, channels at most 12 um | die 574.830 x 186.840 um (107,401 um2), 55.98% routed, channels 10.8 um | runs 66, 67 |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 67 |
+| hold buffers | at most 10% of cell area | slice 6.93%, top 8.51% | run 67 |
+| mutants caught | 26 of 30, 14 of 20 | top 27 and 19, slice 29 and 17 | runs 64, 66 |
+| coverage | 90% of lines and branches | top 99.4% and 99.7%, slice 100% and 100% | runs 64, 66 |
 
 ## Issues
 
@@ -66,8 +64,8 @@ is an estimate.
 | Trial netlist: specification, model, RTL, bench, constraints, both levels placed | closed |
 | Cases from a second review of the plan | closed |
 | First full pass: scan chains, clock trees, routing, GDS, sign-off, RTL freeze | closed |
-| Closure to SIGNOFF PASS at both levels | open. Done: slice outline at 54% and signed off again; top grid from a current budget, IR met from the bumps; M4 bars at the RAM rail vias (DRC passes); clock ports buffered; the tree step timing its own clock wires at their routed figure; lockups on the slice trunk ends through a buffer of their own; chains in tree order; the drain's gate clones driving their flops directly (enable setup met); every sign-off mode repaired on the global routes and again on the routed database (setup, hold, slew and capacitance met at sign-off); flat timing across the slice pins with both levels' parasitics (passes); shift phase separation met; AHB-Lite outputs registered; equiv and rtl pass; the top's size by unit. Open: port skew at the drain's output registers (54.8 ps), insertion 641.6 ps and skew 138.7 ps, one `make signoff` from a clean checkout |
-| Hand-off views, integration notes and release 1.0 | open. Done: `make handoff` with its views, read-backs and manifest, run again on the fourth pass (run 59); the integration notes brought to the fourth pass (runs 56 to 61). Open: the timing models' early clock-to-output arcs, the release |
+| Closure to SIGNOFF PASS at both levels | open. Done: slice outline at 54% and signed off again; top grid from a current budget, IR met from the bumps; M4 bars at the RAM rail vias (DRC passes); clock ports buffered; the tree step timing its own clock wires at their routed figure; lockups on the slice trunk ends through a buffer of their own; chains in tree order; the drain's gate clones driving their flops directly (enable setup met); every sign-off mode repaired on the global routes and again on the routed database (setup, hold, slew and capacitance met at sign-off); flat timing across the slice pins with both levels' parasitics (passes); shift phase separation met; AHB-Lite outputs registered; equiv and rtl pass; the top's size by unit; one `make signoff` from a clean checkout (runs 63 to 68: slice SIGNOFF PASS, top SIGNOFF FAIL on one hold endpoint). Open: that hold endpoint, mended by the threshold-voltage swap by stage but not yet signed off; port skew at the drain's output registers (65.7 ps, four tree designs); skew 139.3 ps and capture insertion 649.4 ps (listed); a clean `make signoff` of the commit with the swap |
+| Hand-off views, integration notes and release 1.0 | open. Done: `make handoff` with its views, read-backs and manifest, run in the clean `make signoff` (run 68); the integration notes brought to the fourth pass (runs 56 to 61). Open: the timing models' early clock-to-output arcs, the integration notes' figures from the release build, the release |
 
 ## Using the repository
 
@@ -89,8 +87,9 @@ the top's flow), then on the top, then the project's own scripts on the routed l
 simulation and the clock-edge test), and then `make handoff`, which writes the hand-off views
 into build/handoff with a manifest and reads each back. The top's flow ends with a hold ECO
 on the routed database that routes the whole top again where it changes a cell (about an
-hour more). The whole run takes about five hours on 15 cores and fails at the end if any
-step failed. Other targets: `make model` runs the Murphi models
+hour more), and then swaps the cells of any path that still misses hold to their RVT twins
+without touching a wire. The whole run took 5 h 23 min on 15 cores (runs 63 to 68: the top's
+flow 3 h 26 min, its sign-off 57 min) and fails at the end if any step failed. Other targets: `make model` runs the Murphi models
 (needs Debian's `rumur`), the `flow-slice-*` and `flow-top-*` targets build each level by
 stage, and `make -f scripts/own.mk own-cases-final` shows each own script failing on its bad
 case.
