@@ -9,25 +9,23 @@ takes M8 and M9 up to the bumps, so chip nets must route around the block rather
 it. The ports are defined in *Interface*. This document gives what the chip needs
 around them.
 
-The figures come from the fourth pass, described in the run record *Gate clones, lockup
-buffers, routed ECO and flat timing across the slice pins*. The top was placed with the files
-of commit 715d9ec, built to its final database with those of 30ac3c9, and then given a second
-hold ECO on its routed database with those of 22ec361 (run 56), which is the database that the
-hand-off views are written from. Its sign-off is run 57, again with the updated pending list
-run 61, the project's own scripts on both routed levels are run 58 and ``make handoff`` is run
-59, all with the scripts of 22ec361. The slice is that of run 40, signed off in run 41 at commit 8ecca5b. These runs
-were made stage by stage from copies of the working tree, not by one ``make signoff`` from a
-clean checkout, and every timing figure is on extracted parasitics. The block is not signed
-off. What is still open is listed with its figure in `Open items`_.
+The figures come from one ``make -j2 signoff`` from a clean checkout of commit 2bc6093,
+described in the run record *make signoff from a clean checkout, and a threshold-voltage swap
+after the last route*. It built the slice (run 63) and signed it off (run 64), with the
+figures of run 41 to the last digit. It then built the top to its final database, with one
+hold ECO on the routed database and a full route after it (run 65), signed the top off (run
+66), ran the project's own scripts on both routed levels (run 67) and wrote the hand-off views
+with ``make handoff`` (run 68). Every timing figure is on extracted parasitics. The block is
+not signed off. What is still open is listed with its figure in `Open items`_.
 
 Outline
 =======
 
-The die is 574.83 by 186.84 um with the core inset 2.16 um on every side (run 56, the same
+The die is 574.83 by 186.84 um with the core inset 2.16 um on every side (run 65, the same
 outline as every earlier pass). The macros sit as below, in die coordinates with the origin at
 the southwest corner.
 
-.. list-table:: Macros, run 56
+.. list-table:: Macros, run 65
    :header-rows: 1
    :widths: 30 24 22 24
 
@@ -68,7 +66,7 @@ from the placement. The order is therefore not bit order and can change from run
 the chip must take pin positions from the routed layout of the run it integrates. Pins on the
 north and south edges are on M5 and those on the west and east edges on M4.
 
-.. list-table:: Pin positions, run 56
+.. list-table:: Pin positions, run 65
    :header-rows: 1
    :widths: 38 10 10 42
 
@@ -117,10 +115,10 @@ north and south edges are on M5 and those on the west and east edges on M4.
      - M4
      - y 45.6 to 122.6
 
-The pins sit where they did in the second and third passes. The drain halves sit under slices
-1 and 2 because each half is a mux of two slices (0 and 2, then 1 and 3). The timing budgets
-assume each port faces a register of the neighbouring block through a BUFx4 driver and about
-20 um of wire (4 fF on outputs).
+The pins sit where they did in the second, third and fourth passes. The drain halves sit
+under slices 1 and 2 because each half is a mux of two slices (0 and 2, then 1 and 3). The
+timing budgets assume each port faces a register of the neighbouring block through a BUFx4
+driver and about 20 um of wire (4 fF on outputs).
 
 Power
 =====
@@ -147,23 +145,23 @@ divided by 0.63 V.
      - Power
      - Current per rail
      - Worst drop
-   * - Sign-off of the top, functional, 1.0x (run 57)
-     - 337.5 mW, each slice at 74.85 mW from its own sign-off (run 41)
-     - 536 mA
-     - 1.01% VDD at a clock buffer between run RAM 1 and slice 0 (82.1, 145.0 um), 1.01% VSS in
-       the south strip under slice 1 (223.0, 27.5 um), against 1.8%
-   * - Sign-off of the slice, functional, 1.0x (run 41)
+   * - Sign-off of the top, functional, 1.0x (run 66)
+     - 337.2 mW, each slice at 74.85 mW from its own sign-off (run 64)
+     - 535 mA
+     - 1.01% VDD at a clock buffer between run RAM 1 and slice 0 (82.1, 145.0 um), 0.98% VSS in
+       the south strip under slice 1 (223.1, 27.5 um), against 1.8%
+   * - Sign-off of the slice, functional, 1.0x (run 64)
      - 74.85 mW
      - 119 mA
      - 0.25% on each rail at the accumulator RAMs, against 0.6%
-   * - Own IR script, functional peak, 1.25x (run 58)
-     - 1.25 x 154.3 mW, each slice at 30.4 mW
-     - 306 mA
-     - top 1.05% VDD and 1.02% VSS (share 2.25%), both levels 1.33% and 1.32% (limit 3%)
-   * - Own IR script, worst shift quarter, 1.25x (run 58)
-     - 1.25 x 61.2 mW, the ``shift_ph0`` quarter
+   * - Own IR script, functional peak, 1.25x (run 67)
+     - 1.25 x 153.9 mW, each slice at 30.4 mW
+     - 305 mA
+     - top 1.05% VDD and 1.07% VSS (share 2.25%), both levels 1.34% and 1.37% (limit 3%)
+   * - Own IR script, worst shift quarter, 1.25x (run 67)
+     - 1.25 x 60.8 mW, the ``shift_ph0`` quarter
      - 121 mA
-     - top 0.99% VDD and 0.92% VSS, both levels 1.29% and 1.25% (limit 3%)
+     - top 0.89% VDD and 0.95% VSS, both levels 1.19% and 1.28% (limit 3%)
 
 The functional figures differ in the accumulator RAMs. The sign-off counts each at 7.55 mW,
 the Liberty view's internal power with the requirements' 2.0 mW estimate added (*Specification*,
@@ -213,37 +211,37 @@ its neighbours. The insertion delays from the pin are:
    :widths: 24 26 25 25
 
    * - Clock and mode
-     - Budget edge, mean over the top's registers (run 57)
-     - Mean over every flop of both levels (run 58)
-     - Latest flop (run 58)
+     - Budget edge, mean over the top's registers (run 66)
+     - Mean over every flop of both levels (run 67)
+     - Latest flop (run 67)
    * - ``core_clk``, functional
-     - 536.4, 332.2
-     - 542.5, 332.9
-     - 641.6, 395.4
+     - 500.3, 310.3
+     - 516.6, 318.6
+     - 598.9, 386.0
    * - ``core_clk``, capture
-     - 581.0, 352.9
-     - 586.7, 353.6
-     - 689.2, 418.9
+     - 543.3, 330.0
+     - 560.0, 338.9
+     - 649.4, 408.8
    * - ``fab_clk``, functional
-     - 507.9, 294.9
-     - 507.8, 294.8
+     - 456.2, 266.0
+     - 456.2, 266.0
      - not measured
    * - ``shift_ph0``, shift
-     - 676.7, 402.7
-     - 684.4, 403.3
-     - 791.9, 472.5
+     - 637.9, 378.8
+     - 646.1, 380.6
+     - 733.5, 461.2
    * - ``shift_ph1``, shift
      -
-     - 698.4, 408.5
-     - 765.2, 452.0
+     - 675.2, 397.8
+     - 739.5, 440.4
    * - ``shift_ph2``, shift
      -
-     - 672.8, 401.6
-     - 739.1, 445.5
+     - 660.5, 395.3
+     - 724.9, 438.4
    * - ``shift_ph3``, shift
      -
-     - 627.6, 376.0
-     - 690.2, 418.0
+     - 616.6, 371.1
+     - 677.5, 412.5
 
 Each flop counts in a mean with the mean of its early and late arrival, as in sign-off, and
 the latest flop with its late arrival. The flop figures come from the clock report's tables
@@ -251,16 +249,17 @@ of every flop behind the root muxes, without the lockups and the controller's ow
 shift rows are counted from the ``test_clk`` edge at which the phase rises (edge k of a round
 for ``shift_ph`` k). In the top only ``shift_ph0`` clocks flops, so sign-off gives no budget
 edge for the other phases. ``test_clk`` itself clocks only the divider and the controller, at
-a mean of 25.6 ps at SS and 15.4 ps at FF (run 57). Ten controller flops on ``core_clk`` sit
-ahead of the root muxes at up to 32.9 ps at SS, with 3.3 ps of skew among them, and the 24
-lockups take their clock at 414.3 to 445.9 ps at SS in functional mode. Both are groups of
-their own (run 58).
+a mean of 25.6 ps at SS and 15.4 ps at FF (run 66). Ten controller flops on ``core_clk`` sit
+ahead of the root muxes at up to 33.3 ps at SS, with 3.8 ps of skew among them, and the 24
+lockups take their clock at 393.7 to 441.3 ps at SS in functional mode. Both are groups of
+their own (run 67).
 
 The specification allows 600 ps of core insertion and 100 ps of skew over the flops behind the
-root muxes. The routed top has 641.6 ps and 138.7 ps at SS (76.0 ps of skew at FF). The latest
-trunk reaches slice 0's clock pin at 362.0 ps against a budget of 330 ps, the deepest slice
-tree takes 264.6 ps against 250 ps, and the trunks arrive 60.2 ps apart against 40 ps (run 58).
-These figures will change with the next tree.
+root muxes. The routed top has 598.9 ps and 139.3 ps at SS in functional mode (98.1 ps of skew
+at FF), so insertion now fits there, but in capture mode, where the clocks pass the capture
+gates as well, it is 649.4 ps. The latest trunk reaches slice 1's clock pin at 336.7 ps against
+a budget of 330 ps, the deepest slice tree takes 263.9 ps against 250 ps, and the trunks arrive
+46.0 ps apart against 40 ps (run 67). These figures will change with the next tree.
 
 Port budgets
 ============
@@ -277,7 +276,7 @@ the scan timing in `Test controller`_. The minimum delay outside is taken as 0 p
      - Ports
      - Clock
      - Budget
-     - Least margin named at these ports, run 57
+     - Least margin named at these ports, run 66
    * - Gradient in
      - ``grad_*``
      - ``core_clk``
@@ -287,30 +286,31 @@ the scan timing in `Test controller`_. The minimum delay outside is taken as 0 p
      - ``idx_*``
      - ``core_clk``
      - 400 ps
-     - hold +13.0 ps at SS in capture and +18.5 ps in functional mode (``idx_tdata[13]``)
+     - hold +10.2 ps at SS in capture and +21.4 ps in functional mode (``idx_tdata[0]``)
    * - Drain out
      - ``drain_*``
      - ``core_clk``
      - 420 ps
-     - setup +27.4 ps in functional mode and +21.4 ps in capture at SS, from
-       ``drain_tready`` to the enable of a clock-gate clone. Output hold +56.7 ps at SS
-       (``drain_tdata[335]``)
+     - setup +34.0 ps in functional mode and +24.0 ps in capture at SS, from
+       ``drain_tready`` to the enable of a clock-gate clone. Output hold +42.3 ps at SS
+       (``drain_tdata[301]``)
    * - Registers
      - ``ahb_*``
      - ``fab_clk``
      - 550 ps
-     - output setup +175.9 ps at SS (``ahb_hresp``), output hold +21.9 ps at FF
-       (``ahb_hrdata[10]``). In capture, setup +22.1 ps at SS from ``ahb_hready``
+     - output setup +225.3 ps at SS (``ahb_hresp``), output hold +20.4 ps at FF
+       (``ahb_hrdata[7]``). In capture, setup +46.5 ps at SS from ``ahb_hsel``
    * - Scan in
      - ``scan_in``
      - ``shift_ph0``
      - 1.6 ns
-     - see `Test controller`_ for the hand-off's scan timing (run 59)
+     - hold +18.3 ps at SS (``scan_in[3]``). See `Test controller`_ for the hand-off's scan
+       timing (run 68)
    * - Scan out
      - ``scan_out``
      - ``shift_ph3``
      - 1.6 ns
-     - setup +1,584 ps at SS (``scan_out[0]``), hold +337.4 ps at FF (``scan_out[5]``)
+     - setup +1,595.5 ps at SS (``scan_out[0]``), hold +333.5 ps at FF (``scan_out[5]``)
 
 ``test_mode`` is static, ``scan_en`` is sampled through a synchronizer on ``test_clk``, and
 both resets are asynchronous, so none of them has a budget. Every port path meets its budget
@@ -387,8 +387,8 @@ the master sees neither.
   for.
 
 This slave was changed after the RTL freeze (*Specification*, section RTL freeze). Its paths
-meet timing in every mode at both corners in the top's sign-off (run 57) and in our flat
-timing (run 58).
+meet timing in every mode at both corners in the top's sign-off (run 66) and in our flat
+timing (run 67).
 
 Test controller
 ===============
@@ -397,14 +397,14 @@ The chip's test controller drives ``test_mode``, ``scan_en``, ``scan_in`` and bo
 clocks, and reads ``scan_out`` and ``scan_ph0_out``. The engine's own clock controller turns
 ``scan_en`` into shift and capture windows (*Specification*, section Test clocking). The
 tester follows these rules, with edges counted in rising edges of ``test_clk``. The times
-below are from the hand-off's scan timing (run 59), counted from the ``test_clk`` edge at the
+below are from the hand-off's scan timing (run 68), counted from the ``test_clk`` edge at the
 pin on which the named phase rises.
 
 1. Change ``test_mode`` only while ``core_clk`` and ``fab_clk`` are stopped and no shift
    phase runs. With ``test_mode`` high and ``scan_en`` low, run ``test_clk`` for at least 22
    cycles so that the controller and the divider reach their idle state. Keep ``core_clk``
    running from then on.
-2. Raise ``scan_en`` at least 76.1 ps before a ``test_clk`` edge S at SS (54.5 ps at FF).
+2. Raise ``scan_en`` at least 76.0 ps before a ``test_clk`` edge S at SS (54.4 ps at FF).
    Its hold figures are negative, so it may change right after that edge. Edge 0 is then
    S + 1. The first ``shift_ph0`` to ``shift_ph3`` pulses rise at edges 6, 7, 8 and 9, and
    then every 4 edges.
@@ -413,20 +413,20 @@ pin on which the named phase rises.
 4. After the fall the controller stops the phases, lowers the internal scan enable 6 edges
    after the last ``shift_ph0`` rise and gives two ``core_clk`` pulses on every domain. The
    first comes 7.1 to 8.1 ns after the scan enable falls (7.07 to 8.10 ns in the clock-edge
-   test, run 58). A new rise of ``scan_en`` is taken at most 22 edges after the fall's edge 0.
-5. Keep ``scan_in`` stable from 429.7 to 607.8 ps after the ``test_clk`` edge of each
-   ``shift_ph0`` rise at SS, and from 252.1 to 348.2 ps at FF, and change it at any other
+   test, run 67). A new rise of ``scan_en`` is taken at most 22 edges after the fall's edge 0.
+5. Keep ``scan_in`` stable from 403.4 to 589.2 ps after the ``test_clk`` edge of each
+   ``shift_ph0`` rise at SS, and from 238.0 to 330.2 ps at FF, and change it at any other
    time. These are the widest windows over the eight pins. A tester that keeps to the 1.6 ns
    budget, counted from the budget edge of ``shift_ph0`` (`Clocks`_), meets both.
-6. ``scan_out`` changes 701.0 to 841.9 ps after the ``test_clk`` edge of a ``shift_ph3``
-   rise at SS and 410.8 to 490.8 ps at FF, and then holds until the same time after the
-   next rise, 4 ns later. Strobe it from 841.9 ps after one such edge to 410.8 ps after the
+6. ``scan_out`` changes 691.7 to 829.2 ps after the ``test_clk`` edge of a ``shift_ph3``
+   rise at SS and 406.5 to 485.4 ps at FF, and then holds until the same time after the
+   next rise, 4 ns later. Strobe it from 829.2 ps after one such edge to 406.5 ps after the
    next.
 
 ``scan_ph0_out`` is the engine's gated ``shift_ph0``. It pulses once per shift, so the
-tester can count shifts by it. Its rising edge leaves the pin 661.3 to 754.4 ps after the
-``test_clk`` edge at SS and 416.7 to 473.2 ps at FF, and its falling edge 665.7 to 759.3 ps
-and 437.5 to 497.2 ps after the ``test_clk`` edge at which ``shift_ph0`` falls (run 59).
+tester can count shifts by it. Its rising edge leaves the pin 669.7 to 763.7 ps after the
+``test_clk`` edge at SS and 420.5 to 477.6 ps at FF, and its falling edge 673.5 to 768.2 ps
+and 442.5 to 503.1 ps after the ``test_clk`` edge at which ``shift_ph0`` falls (run 68).
 
 There are eight chains. Chain i enters at ``scan_in[i]``, runs through a segment of the top's
 flops on ``shift_ph0`` (core-domain flops first, then fabric-domain flops), then through slice
@@ -434,7 +434,7 @@ flops on ``shift_ph0`` (core-domain flops first, then fabric-domain flops), then
 slice 3's chain i, and leaves at ``scan_out[i]``. The scan flops are SDFH with only a QN
 output, so the data inverts at each flop.
 
-.. list-table:: Chains, from the routed netlists of runs 56 and 40
+.. list-table:: Chains, from the routed netlists of runs 65 and 63
    :header-rows: 1
    :widths: 22 18 60
 
@@ -460,8 +460,8 @@ The lockups are DLLx1 latches, transparent while their clock is low and clocked 
 slice's phase. They sit in the channels between slices, three per chain and 24 in all. Each
 channel's eight lockups take that phase from one BUFx4 of their own, fed from the end of the
 sending slice's trunk, so they close a slice tree's depth before the sending slice's flops
-launch. Each chain crossing through a lockup has at least 1,011.9 ps between the lockup's late
-clock and the early clock of the flop it feeds (FF, run 58). The chain and phase map gives
+launch. Each chain crossing through a lockup has at least 1,012.1 ps between the lockup's late
+clock and the early clock of the flop it feeds (FF, run 67). The chain and phase map gives
 every element of every chain in order, with its phase, clock root, polarity and instance. It
 is written from the final netlists by ``scripts/scan_map.py``. In shift the RAMs are held
 idle. The divider and controller flops are not on any chain.
@@ -470,8 +470,10 @@ Hand-off views
 ==============
 
 ``make handoff`` writes these views from the routed databases of one run, with a manifest
-that names the source and the read-back of each. Run 59 wrote them from the databases of runs
-56 and 40.
+that names the source and the read-back of each. Run 68 wrote them from the databases of runs
+65 and 63, and the chip should take its views from that run. Its manifest gives the commit as
+2bc6093 marked dirty, because sign-off recorded its figures into the clone's table of sign-off
+runs during the build.
 
 .. list-table::
    :header-rows: 1
@@ -496,16 +498,16 @@ that names the source and the read-back of each. Run 59 wrote them from the data
    * - Scan timing
      - setup, hold and output change of every scan port against ``test_clk`` at SS and FF
    * - Chain and phase map
-     - as described in `Test controller`_. The map of run 59 is the same, row for row, as
-       the committed one, and the shift simulation of run 58 flushed every chain with it
+     - as described in `Test controller`_. The map of run 68 is the same, row for row, as
+       the committed one, and the shift simulation of run 67 flushed every chain with it
    * - IR reports
-     - the IR report of both workloads (run 58), a summary of it, and a drop map of each
+     - the IR report of both workloads (run 67), a summary of it, and a drop map of each
        level, workload and rail
 
-Every view reads back (run 59) except the timing models' early clock-to-output arcs. The
+Every view reads back (run 68) except the timing models' early clock-to-output arcs. The
 models carry only the late clock-to-output delay, so their early arcs are optimistic.
-Against flat timing with extracted parasitics the top's model is up to 306.4 ps early at SS,
-220.3 ps at TT and 168.3 ps at FF (``ahb_hresp`` from ``fab_clk``), and the slice's up to
+Against flat timing with extracted parasitics the top's model is up to 270.2 ps early at SS,
+194.9 ps at TT and 149.1 ps at FF (``ahb_hresp`` from ``fab_clk``), and the slice's up to
 24.0 ps at SS (``scan_out[3]``). The top's late arcs are up to 26.5 ps pessimistic at SS.
 The SDCs, read with the hand-off netlist, the slice model and the SPEF, give the same worst
 setup and hold as sign-off. Until the early arcs are repaired, the chip should take its hold
@@ -515,12 +517,19 @@ run and not read back.
 Open items
 ==========
 
-The top is not signed off. Its sign-off (run 57) ended in SIGNOFF FAIL with 26 checks passed,
-because its pending list still held rows for the slack and electrical checks, whose items all
-pass. With those rows removed, sign-off of the same database (run 61) ends in SIGNOFF OPEN
-with 29 checks passed and one open, clocks, on port skew. The slice is signed off (SIGNOFF PASS, run 41). The project's own clock
-report fails (run 58), and the other own scripts pass. Not run: one ``make signoff`` from a
-clean checkout that rebuilds both levels.
+The top is not signed off. Its sign-off (run 66) ended in SIGNOFF FAIL with 27 checks passed.
+Slack fails because hold misses by 6.7 ps at FF at one scan hop, and clocks are open on port
+skew (65.7 ps). The slice is signed off (SIGNOFF PASS, run 64). The project's flat timing and
+clock report fail (run 67), and the other own scripts pass.
+
+Since that run the top's flow ends with a threshold-voltage swap after the last route
+(``flow/scripts/vt_swap.tcl``). It swaps cells on a path that still misses hold to their RVT
+twins, which have the same size and pins, so no wire moves. Run by stage on run 65's routed
+database (run 69), it swapped one flop and mended the hop to +5.0 ps, with setup unchanged at
++18.4 ps. The first sign-off of that database (run 70) found wire patches lost by the swap's
+sessions, which now write the twins from a session that reads no parasitics. No database with
+the swap has been signed off yet, and the hand-off views of run 68 do not have it. Not yet
+run: a clean ``make signoff`` of a commit that carries the swap.
 
 .. list-table::
    :header-rows: 1
@@ -528,30 +537,43 @@ clean checkout that rebuilds both levels.
 
    * - Item
      - Figure
+   * - Hold (sign-off)
+     - -6.7 ps at FF, and -0.9 ps at SS and TT, in every mode at one endpoint,
+       ``u_csr/u_crossing/counts[130]$_DFFE_PP_/SI``, a scan hop from ``counts[127]`` in the
+       fabric domain between two taps of ``fab_clk`` (run 66). The routed ECO left it with
+       15 ps or more, and the full route after the ECO laid a longer wire at the last delay
+       cell ahead of the capturing tap, which took at least 21.7 ps from it. The
+       threshold-voltage swap mends it by stage to +5.0 ps (run 69), not yet signed off
+   * - Hold (flat timing)
+     - the same hop, and in capture at FF one more path, -1.6 ps from the top's
+       ``u_drain/drain_req_row[12]`` into slice 1's ``u_drain/read_row[5]`` across the slice
+       pins (run 67). Sign-off, which times the slice through its model, gives the same path
+       +9.0 ps at the slice pin (run 66). No flat timing has been run on the swapped database
    * - Port skew (sign-off)
-     - 54.8 ps against 50 ps at 50 of 1,691 ``core_clk`` port registers in functional mode at
-       SS, and 55.0 ps at 62 of 1,805 in capture, at the drain's output registers. Their gate
+     - 65.7 ps against 50 ps at 78 of 1,691 ``core_clk`` port registers in functional mode at
+       SS, and 65.1 ps at 78 of 1,805 in capture, at the drain's output registers. Their gate
        clones, ICGx5 cells that drive 24 flops each with no tree below them, stand behind
-       different numbers of delay cells, and each delay cell routes about 4 ps slower than
-       the tree step estimates, so the registers spread over about 100 ps.
-       The item passes at TT and FF (run 57)
+       different numbers of delay cells, so the registers spread over about 85 ps (434.6 to
+       519.4 ps at SS, run 67). Counting 4 ps of routed delay for each delay cell at the tree
+       step brought the clock's mean from 536.4 ps (run 57) to 500.3 ps at SS but left the
+       earliest of these registers further ahead of it. The item passes at TT and FF (run 66)
    * - Insertion and skew (clock report)
-     - core insertion 641.6 ps at SS against 600 ps (689.2 ps in capture), skew 138.7 ps
-       against 100 ps (76.0 ps at FF), trunk 362.0 ps against 330 ps, slice tree 264.6 ps
-       against 250 ps, trunks 60.2 ps apart against 40 ps, and a core port register 60.5 ps
-       from its clock's mean against 50 ps (run 58). Three tree designs have missed these
-       limits
+     - core insertion 598.9 ps at SS, within 600 ps, but 649.4 ps in capture, skew 139.3 ps
+       against 100 ps (143.0 ps in capture, and 98.1 ps at FF), trunk 336.7 ps against
+       330 ps, slice tree 263.9 ps against 250 ps, trunks 46.0 ps apart against 40 ps, and a
+       core port register 81.7 ps from its clock's mean against 50 ps (run 67). Four tree
+       designs have missed these limits
    * - Hand-off
-     - the timing models' early clock-to-output arcs, up to 306.4 ps optimistic at SS in the
-       top's model and 24.0 ps in the slice's (see `Hand-off views`_, run 59)
+     - the timing models' early clock-to-output arcs, up to 270.2 ps optimistic at SS in the
+       top's model and 24.0 ps in the slice's (see `Hand-off views`_, run 68)
 
-These runs met setup and hold in every mode at SS, TT and FF (worst setup +21.4 ps in
-capture at SS, worst hold +1.9 ps at FF), slew and capacitance, clock slew, DRC, LVS,
-equivalence and static IR at sign-off (run 57). Flat timing of both levels passes in every
-mode at both corners (worst setup +19.2 ps in capture at SS, worst hold +1.9 ps at FF), shift
-phase separation is 828.9 ps at SS and 895.6 ps at FF against 800 ps, and the shift
-simulation on the final netlists passes through every chain, with the shift window ending in
-each of the four divider states (run 58).
+Sign-off of the top (run 66) met setup in every mode at SS, TT and FF (worst +18.4 ps in
+functional and capture modes at SS), slew and capacitance, clock slew, DRC, LVS, equivalence
+and static IR. Flat timing of both levels meets setup in every mode at both corners (worst
++12.5 ps in capture at SS) and misses hold as listed above, shift phase separation is
+833.8 ps at SS and 887.8 ps at FF against 800 ps, and the shift simulation on the final
+netlists passes through every chain, with the shift window ending in each of the four divider
+states (run 67).
 
 Some figures rest on estimates or on a model of the slice:
 
@@ -560,8 +582,9 @@ Some figures rest on estimates or on a model of the slice:
 * All power and IR figures, because the RAM power is either the Liberty figure with the
   requirements' estimate or the estimate alone (see `Power`_).
 * The top's sign-off timing, which reads each slice through its Liberty timing model. Our
-  flat timing of both levels, with the two levels' parasitics joined at the slice pins, agrees
-  with it and passes (run 58).
+  flat timing of both levels, with the two levels' parasitics joined at the slice pins, finds
+  the same hold miss at the scan hop and one more into slice 1 (see `Open items`_), and its
+  worst setup is 12.5 ps against sign-off's 18.4 ps (run 67).
 * The top's placement and routing, which see each slice as its LEF abstract. LVS traces the
   top's metal and vias to the pins of the cells, the slices and the run RAMs without looking
   inside them, because the kit has no LVS deck. DRC takes each run RAM as its LEF pins, and

@@ -95,13 +95,23 @@ slice tree                       263.9 ps                      264.6 ps
 core skew at SS and FF           139.3 ps, 98.1 ps             138.7 ps, 76.0 ps
 port register from the mean      81.7 ps (own count)           60.5 ps
 shift phase separation SS, FF    833.8 ps, 887.8 ps            828.9 ps, 895.6 ps
-chain crossings (lockups)        1,028.2 ps                    1,011.9 ps
+chain crossings (lockups), FF    1,012.1 ps                    1,011.9 ps
 IR at 1.25x, func, VDD and VSS   1.34%, 1.37%                  1.33%, 1.32%
 IR at 1.25x, shift, VDD and VSS  1.19%, 1.28%                  1.29%, 1.25%
 shift simulation, clock edges    pass, pass                    pass, pass
 hold buffers, top                8.51% of cell area            9.38%
 top cells, utilization           36,306, 55.98%                37,319, 56.05%
 ================================ ============================= ============================
+
+Flat timing reads a second hold miss that sign-off does not, in capture at FF, from the
+top's ``u_drain/drain_req_row[12]`` into slice 1's ``u_drain/read_row[5]``::
+
+    403.3 v u_slice1/u_drain/read_row[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    slack -1.6 ps (flat, both levels' parasitics joined at the slice pins)
+
+Sign-off times the slice through its model and gives that path +9.0 ps at the slice pin.
+The threshold-voltage swap sees only what the top's sessions see, which is sign-off's view,
+so it cannot mend this path; it stays open with the flat figure.
 
 The routed delay of the delay cells, counted at the tree step, brought insertion in func at
 SS under 600 ps for the first time (598.9 ps), and the trunks closer together (46.0 ps
@@ -153,6 +163,8 @@ What is open
 - The clock report: skew 139.3 ps against 100 ps, capture insertion 649.4 ps, the trunks
   and the slice tree over their shares of the budget (run 67), listed after three tree
   designs and now the fourth.
+- Flat hold at FF in capture, -1.6 ps from ``u_drain/drain_req_row[12]`` into slice 1
+  (run 67), +9.0 ps at sign-off through the slice's model.
 - The threshold-voltage swap has run by stage only, and no sign-off has yet passed its
   database. The next clean ``make signoff`` of the commit that carries it is the release
   build.

@@ -18,14 +18,15 @@ PASS** (run 64) with the figures of run 41 to the last digit. The top ended **SI
 routed ECO's full route moved by 21.7 ps, and clocks are open on port skew (65.7 ps against
 50 ps at 78 of the drain's output registers); setup, slew, capacitance, DRC, IR and every
 other check pass. Since that run the flow ends with a threshold-voltage swap
-(`flow/scripts/vt_swap.tcl`, commit be33f42 and the commit that carries this README): on
-run 65's routed database one flop took its RVT twin, which has the same pins, and the hop
+(`flow/scripts/vt_swap.tcl`, commits be33f42 and 818b64d): on run 65's routed database one flop took its RVT twin, which has the same pins, and the hop
 went to +5.0 ps with setup unchanged (run 69). The first sign-off of that database (run 70)
 found the wires' patches lost, since the sessions wrote it after extraction; the swap now
 writes its twins from a session that reads no parasitics, and that database has not yet
-been signed off. The project's flat timing misses hold at the same hop and passes setup in
-every mode; its clock report fails on skew (139.3 ps), capture insertion (649.4 ps) and
-the trunk and slice tree shares, while functional insertion at SS is 598.9 ps against 600.
+been signed off. The project's flat timing passes setup in every mode and misses hold at the
+same hop and, in capture at FF, by 1.6 ps on one path from the drain into slice 1 that
+sign-off, timing the slice through its model, reads at +9.0 ps. Its clock report fails on
+skew (139.3 ps), capture insertion (649.4 ps) and the trunk and slice tree shares, while
+functional insertion at SS is 598.9 ps against 600.
 The RTL was frozen at 93e14b6; the one change since, the AHB-Lite wait state, is listed with
 its reason in the specification's RTL freeze section.
 
@@ -39,13 +40,13 @@ views, so every figure through a RAM is an estimate.
 |---|---|---|---|
 | clock | 1.0 GHz core, 800 MHz fabric | func setup at SS: slice +11.9 ps; top +18.4 ps (sign-off), +14.5 ps (flat timing) | runs 64, 66, 67; 2bc6093 |
 | capture and shift modes | closed at both corners | slice met; top setup met in both (capture +12.5 ps, shift +66.5 ps at SS in flat timing); hold as below | runs 64, 66, 67 |
-| hold | closed, both corners, every phase boundary | slice +2.2 ps; top -6.7 ps at FF at one scan hop in every mode (sign-off and flat timing), +5.0 ps there after the threshold-voltage swap (run 69, not yet signed off); lockup chain crossings 1,028.2 ps | runs 64, 66, 67, 69 |
+| hold | closed, both corners, every phase boundary | slice +2.2 ps; top -6.7 ps at FF at one scan hop in every mode (sign-off and flat timing), +5.0 ps there after the threshold-voltage swap (run 69, not yet signed off); lockup chain crossings 1,012.1 ps (FF) | runs 64, 66, 67, 69 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 64, 2bc6093 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, slack fails (the one hop), clocks open on port skew (see `signoff/pending`) | run 66, 2bc6093 |
 | static IR at 1.25x, from the bumps | 3% per rail (slice 0.75%, top 2.25%) | functional peak, both levels 1.34% VDD and 1.37% VSS; shift 1.19% and 1.28%. Sign-off at 1.0x from the bumps: slice 0.25%, top 1.01% | runs 64, 66, 67 |
 | core insertion | at most 600 ps | 598.9 ps at SS in func (trunk 336.7 ps, slice tree 263.9 ps); 649.4 ps in capture | run 67 |
 | skew | at most 100 ps | 139.3 ps at SS, 98.1 ps at FF, over the flops behind the root muxes; the controller's flops (3.8 ps) and the lockups are groups of their own | run 67 |
-| shift phase separation | at least 800 ps | 833.8 ps at SS and 887.8 ps at FF over every flop; chain crossings through the lockups 1,028.2 ps | run 67 |
+| shift phase separation | at least 800 ps | 833.8 ps at SS and 887.8 ps at FF over every flop; chain crossings through the lockups 1,012.1 ps at FF (1,028.2 ps at SS) | run 67 |
 | distinct rows | one beat per cycle | 1000 beats per 1000 cycles | bench test=sustained, runs 64, 66 |
 | duplicate rows | at most 5 cycles a beat | 4 cycles a beat | bench test=sustained, runs 64, 66 |
 | cells, slice | about 26,000, 8 macros | 22,065 synthesized, 26,473 placed (LANES = 8, the most allowed) | run 63, 2bc6093 |
