@@ -527,9 +527,11 @@ Since that run the top's flow ends with a threshold-voltage swap after the last 
 twins, which have the same size and pins, so no wire moves. Run by stage on run 65's routed
 database (run 69), it swapped one flop and mended the hop to +5.0 ps, with setup unchanged at
 +18.4 ps. The first sign-off of that database (run 70) found wire patches lost by the swap's
-sessions, which now write the twins from a session that reads no parasitics. No database with
-the swap has been signed off yet, and the hand-off views of run 68 do not have it. Not yet
-run: a clean ``make signoff`` of a commit that carries the swap.
+sessions, which now write the twins from a session that reads no parasitics. Run again so
+(run 71), the swap's database reads SIGNOFF OPEN with 28 checks passed and clocks open on
+port skew alone (run 72), and the project's flat timing reads the hop at +1.7 ps (run 73).
+The hand-off views of run 68 do not have the swap. Not yet run: a clean ``make signoff`` of
+a commit that carries it.
 
 .. list-table::
    :header-rows: 1
@@ -543,12 +545,13 @@ run: a clean ``make signoff`` of a commit that carries the swap.
        fabric domain between two taps of ``fab_clk`` (run 66). The routed ECO left it with
        15 ps or more, and the full route after the ECO laid a longer wire at the last delay
        cell ahead of the capturing tap, which took at least 21.7 ps from it. The
-       threshold-voltage swap mends it by stage to +5.0 ps (run 69), not yet signed off
+       threshold-voltage swap mends it by stage, +3.7 ps at sign-off (runs 71 and 72)
    * - Hold (flat timing)
      - the same hop, and in capture at FF one more path, -1.6 ps from the top's
        ``u_drain/drain_req_row[12]`` into slice 1's ``u_drain/read_row[5]`` across the slice
        pins (run 67). Sign-off, which times the slice through its model, gives the same path
-       +9.0 ps at the slice pin (run 66). No flat timing has been run on the swapped database
+       +9.0 ps at the slice pin (run 66). On the swapped database this path alone is left,
+       at -1.6 ps (run 73)
    * - Port skew (sign-off)
      - 65.7 ps against 50 ps at 78 of 1,691 ``core_clk`` port registers in functional mode at
        SS, and 65.1 ps at 78 of 1,805 in capture, at the drain's output registers. Their gate

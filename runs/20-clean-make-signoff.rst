@@ -1,9 +1,9 @@
 make signoff from a clean checkout, and a threshold-voltage swap after the last route
 =====================================================================================
 
-This record covers runs 63 to 70. Runs 63 to 68 are one ``make -j2 signoff`` from a fresh
+This record covers runs 63 to 73. Runs 63 to 68 are one ``make -j2 signoff`` from a fresh
 clone of commit 2bc6093 into an empty folder (``/var/cache/chiton-gme/clean8``), run in the
-lead's shell rather than with an empty HOME, from 11:15 to 16:38 UTC. Runs 69 and 70
+lead's shell rather than with an empty HOME, from 11:15 to 16:38 UTC. Runs 69 to 73
 build the top's last step again, by stage, on a copy of that run's routed database, with
 the threshold-voltage swap that this record adds (``flow/scripts/vt_swap.tcl``).
 
@@ -119,8 +119,8 @@ apart against 60.2 ps); skew over the flops behind the root muxes did not move, 
 comes from the drain's gate clones and the slices' own trees, and capture mode, where the
 clocks pass the capture gates as well, is 49.4 ps over the insertion limit.
 
-The threshold-voltage swap (runs 69 and 70)
--------------------------------------------
+The threshold-voltage swap (runs 69 to 73)
+------------------------------------------
 
 The fix that needs no wire is a slower cell on the missing path. An ASAP7 LVT cell and its
 RVT twin have the same size, pins and obstructions in the kit's abstracts; they differ only
@@ -151,20 +151,47 @@ the routed wires' patches. The repair sessions of the ECO do the same, but the r
 after them routes every net again, so no run before this one wrote such a database as
 final. The swap sessions now only list their twins (``5_2_route.vtswap``), each session
 applies the list before it reads parasitics, and a last session that reads none writes the
-twins into the database. Run 70 was stopped once routing had failed; the swap is being run
-again on run 65's database with that change, and its sign-off has not ended at the time of
-this record.
+twins into the database. Run 70 was stopped once routing had failed.
+
+Run 71 ran the changed swap on run 65's routed database again, by stage, with the flow's
+scripts of 818b64d, then fill and the final stage. The same flop took its twin, and the
+sign-off of that database (run 72) read::
+
+    PASS  slack        63 of 63 items passed
+    PASS  routing      6 of 6 items passed
+    SIGNOFF OPEN gme_top (not signed off): 28 passed; open: clocks
+
+================================ ============================= ============================
+figure                           run 66 (clean, 2bc6093)       run 72 (swap, 818b64d)
+================================ ============================= ============================
+verdict                          FAIL (slack), clocks open     OPEN (clocks)
+setup, worst mode at SS          +18.4 ps                      +18.4 ps
+hold, worst mode and corner      -6.7 ps at FF                 +3.7 ps at FF
+port skew, func at SS            65.7 ps at 78 registers       65.7 ps at 78 registers
+routing, DRC                     pass, 0                       pass, 0
+IR at 1.0x from the bumps        1.01%                         1.01%
+cells, cell area                 36,306, 5,574.0 um2           36,306, 5,574.0 um2
+================================ ============================= ============================
+
+The project's own scripts on run 71 (run 73) read flat hold at the hop +1.7 ps at FF; the
+one flat miss left is the path from the drain into slice 1 above (-1.6 ps, capture at FF).
+The clock report is unchanged from run 67, since the swap touched no clock cell.
+``runs/signoff.csv`` is committed from run 72, which differs from runs 64 and 66 only in the
+top's hold slack.
+
+The own scripts' IR run, shift simulation and the hand-off on run 71 (runs 73 and 74) had not
+ended at the time of this record.
 
 What is open
 ------------
 
-- Port skew at the drain's output registers, 65.7 ps against 50 ps (run 66), the top's one
-  open sign-off item, listed after four tree designs.
+- Port skew at the drain's output registers, 65.7 ps against 50 ps (runs 66 and 72), the
+  top's one open sign-off item, listed after four tree designs.
 - The clock report: skew 139.3 ps against 100 ps, capture insertion 649.4 ps, the trunks
   and the slice tree over their shares of the budget (run 67), listed after three tree
   designs and now the fourth.
 - Flat hold at FF in capture, -1.6 ps from ``u_drain/drain_req_row[12]`` into slice 1
-  (run 67), +9.0 ps at sign-off through the slice's model.
-- The threshold-voltage swap has run by stage only, and no sign-off has yet passed its
-  database. The next clean ``make signoff`` of the commit that carries it is the release
-  build.
+  (runs 67 and 73), +9.0 ps at sign-off through the slice's model.
+- The threshold-voltage swap has run by stage only (runs 71 to 73). The next clean
+  ``make signoff`` of a commit that carries it is the release build, and its top should
+  read SIGNOFF OPEN with port skew alone.

@@ -24,7 +24,7 @@ gme_top,core_area_um2,104129
 gme_top,die_area_um2,107401
 gme_top,excepted_endpoints,21841
 gme_top,exceptions,29
-gme_top,hold_slack_ns,-0.006691
+gme_top,hold_slack_ns,0.003705
 gme_top,max_delays_ns,7.48
 gme_top,period_ns,1
 gme_top,power_mw,337.154

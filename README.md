@@ -18,16 +18,16 @@ PASS** (run 64) with the figures of run 41 to the last digit. The top ended **SI
 routed ECO's full route moved by 21.7 ps, and clocks are open on port skew (65.7 ps against
 50 ps at 78 of the drain's output registers); setup, slew, capacitance, DRC, IR and every
 other check pass. Since that run the flow ends with a threshold-voltage swap
-(`flow/scripts/vt_swap.tcl`, commits be33f42 and 818b64d): on run 65's routed database one flop took its RVT twin, which has the same pins, and the hop
-went to +5.0 ps with setup unchanged (run 69). The first sign-off of that database (run 70)
-found the wires' patches lost, since the sessions wrote it after extraction; the swap now
-writes its twins from a session that reads no parasitics, and that database has not yet
-been signed off. The project's flat timing passes setup in every mode and misses hold at the
-same hop and, in capture at FF, by 1.6 ps on one path from the drain into slice 1 that
-sign-off, timing the slice through its model, reads at +9.0 ps. Its clock report fails on
-skew (139.3 ps), capture insertion (649.4 ps) and the trunk and slice tree shares, while
-functional insertion at SS is 598.9 ps against 600.
-The RTL was frozen at 93e14b6; the one change since, the AHB-Lite wait state, is listed with
+(`flow/scripts/vt_swap.tcl`, commits be33f42 and 818b64d). Run by stage on run 65's routed
+database, it gave one flop its RVT twin, which has the same pins, and the hop went to +5.0 ps
+with setup unchanged (run 71); sign-off of that database reads **SIGNOFF OPEN** (run 72, 28
+checks pass, clocks open on port skew alone). No clean `make signoff` has yet run with the
+swap. The project's flat timing passes setup in every mode. In the clean run it misses hold
+at the same hop (run 67); with the swap one path is left, in capture at FF by 1.6 ps from the
+drain into slice 1, which sign-off, timing the slice through its model, reads at +9.0 ps
+(run 73, listed). Its clock report fails on skew (139.3 ps), capture insertion (649.4 ps)
+and the trunk and slice tree shares, while functional insertion at SS is 598.9 ps against
+600 ps. The RTL was frozen at 93e14b6; the one change since, the AHB-Lite wait state, is listed with
 its reason in the specification's RTL freeze section.
 
 ## Targets and results
@@ -40,9 +40,9 @@ views, so every figure through a RAM is an estimate.
 |---|---|---|---|
 | clock | 1.0 GHz core, 800 MHz fabric | func setup at SS: slice +11.9 ps; top +18.4 ps (sign-off), +14.5 ps (flat timing) | runs 64, 66, 67; 2bc6093 |
 | capture and shift modes | closed at both corners | slice met; top setup met in both (capture +12.5 ps, shift +66.5 ps at SS in flat timing); hold as below | runs 64, 66, 67 |
-| hold | closed, both corners, every phase boundary | slice +2.2 ps; top -6.7 ps at FF at one scan hop in every mode (sign-off and flat timing), +5.0 ps there after the threshold-voltage swap (run 69, not yet signed off); lockup chain crossings 1,012.1 ps (FF) | runs 64, 66, 67, 69 |
+| hold | closed, both corners, every phase boundary | slice +2.2 ps; top -6.7 ps at FF at one scan hop in every mode (sign-off and flat timing), +3.7 ps at sign-off after the threshold-voltage swap (run 72, by stage); flat timing -1.6 ps at FF in capture on one path into slice 1 (listed); lockup chain crossings 1,012.1 ps (FF) | runs 64, 66, 67, 72, 73 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 64, 2bc6093 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, slack fails (the one hop), clocks open on port skew (see `signoff/pending`) | run 66, 2bc6093 |
+| top sign-off | SIGNOFF PASS | clean run: SIGNOFF FAIL, 27 checks pass, slack fails (the one hop), clocks open on port skew; with the swap by stage: SIGNOFF OPEN, 28 pass, clocks open on port skew (see `signoff/pending`) | run 66, 2bc6093; run 72, 818b64d |
 | static IR at 1.25x, from the bumps | 3% per rail (slice 0.75%, top 2.25%) | functional peak, both levels 1.34% VDD and 1.37% VSS; shift 1.19% and 1.28%. Sign-off at 1.0x from the bumps: slice 0.25%, top 1.01% | runs 64, 66, 67 |
 | core insertion | at most 600 ps | 598.9 ps at SS in func (trunk 336.7 ps, slice tree 263.9 ps); 649.4 ps in capture | run 67 |
 | skew | at most 100 ps | 139.3 ps at SS, 98.1 ps at FF, over the flops behind the root muxes; the controller's flops (3.8 ps) and the lockups are groups of their own | run 67 |
@@ -65,7 +65,7 @@ views, so every figure through a RAM is an estimate.
 | Trial netlist: specification, model, RTL, bench, constraints, both levels placed | closed |
 | Cases from a second review of the plan | closed |
 | First full pass: scan chains, clock trees, routing, GDS, sign-off, RTL freeze | closed |
-| Closure to SIGNOFF PASS at both levels | open. Done: slice outline at 54% and signed off again; top grid from a current budget, IR met from the bumps; M4 bars at the RAM rail vias (DRC passes); clock ports buffered; the tree step timing its own clock wires at their routed figure; lockups on the slice trunk ends through a buffer of their own; chains in tree order; the drain's gate clones driving their flops directly (enable setup met); every sign-off mode repaired on the global routes and again on the routed database (setup, hold, slew and capacitance met at sign-off); flat timing across the slice pins with both levels' parasitics (passes); shift phase separation met; AHB-Lite outputs registered; equiv and rtl pass; the top's size by unit; one `make signoff` from a clean checkout (runs 63 to 68: slice SIGNOFF PASS, top SIGNOFF FAIL on one hold endpoint). Open: that hold endpoint, mended by the threshold-voltage swap by stage but not yet signed off; port skew at the drain's output registers (65.7 ps, four tree designs); skew 139.3 ps and capture insertion 649.4 ps (listed); a clean `make signoff` of the commit with the swap |
+| Closure to SIGNOFF PASS at both levels | open. Done: slice outline at 54% and signed off again; top grid from a current budget, IR met from the bumps; M4 bars at the RAM rail vias (DRC passes); clock ports buffered; the tree step timing its own clock wires at their routed figure; lockups on the slice trunk ends through a buffer of their own; chains in tree order; the drain's gate clones driving their flops directly (enable setup met); every sign-off mode repaired on the global routes and again on the routed database (setup, hold, slew and capacitance met at sign-off); flat timing across the slice pins with both levels' parasitics (passes); shift phase separation met; AHB-Lite outputs registered; equiv and rtl pass; the top's size by unit; one `make signoff` from a clean checkout (runs 63 to 68: slice SIGNOFF PASS, top SIGNOFF FAIL on one hold endpoint). Open: that hold endpoint, mended by the threshold-voltage swap by stage (run 72: SIGNOFF OPEN, port skew alone); flat hold -1.6 ps on one path into slice 1; port skew at the drain's output registers (65.7 ps, four tree designs); skew 139.3 ps and capture insertion 649.4 ps (listed); a clean `make signoff` of the commit with the swap |
 | Hand-off views, integration notes and release 1.0 | open. Done: `make handoff` with its views, read-backs and manifest, run in the clean `make signoff` (run 68); the integration notes brought to the fourth pass (runs 56 to 61). Open: the timing models' early clock-to-output arcs, the integration notes' figures from the release build, the release |
 
 ## Using the repository
