@@ -1,9 +1,9 @@
 make signoff from a clean checkout, and a threshold-voltage swap after the last route
 =====================================================================================
 
-This record covers runs 63 to 73. Runs 63 to 68 are one ``make -j2 signoff`` from a fresh
+This record covers runs 63 to 74. Runs 63 to 68 are one ``make -j2 signoff`` from a fresh
 clone of commit 2bc6093 into an empty folder (``/var/cache/chiton-gme/clean8``), run in the
-lead's shell rather than with an empty HOME, from 11:15 to 16:38 UTC. Runs 69 to 73
+lead's shell rather than with an empty HOME, from 11:15 to 16:38 UTC. Runs 69 to 74
 build the top's last step again, by stage, on a copy of that run's routed database, with
 the threshold-voltage swap that this record adds (``flow/scripts/vt_swap.tcl``).
 
@@ -119,7 +119,7 @@ apart against 60.2 ps); skew over the flops behind the root muxes did not move, 
 comes from the drain's gate clones and the slices' own trees, and capture mode, where the
 clocks pass the capture gates as well, is 49.4 ps over the insertion limit.
 
-The threshold-voltage swap (runs 69 to 73)
+The threshold-voltage swap (runs 69 to 74)
 ------------------------------------------
 
 The fix that needs no wire is a slower cell on the missing path. An ASAP7 LVT cell and its
@@ -179,8 +179,11 @@ The clock report is unchanged from run 67, since the swap touched no clock cell.
 ``runs/signoff.csv`` is committed from run 72, which differs from runs 64 and 66 only in the
 top's hold slack.
 
-The own scripts' IR run, shift simulation and the hand-off on run 71 (runs 73 and 74) had not
-ended at the time of this record.
+The rest of run 73 matches run 67: IR at 1.25x 1.34% and 1.37% (func) and 1.19% and 1.28%
+(shift), and the shift simulation and the clock-edge test pass. The hand-off of run 71
+(run 74) wrote and read back every view as run 68 did, with the same early-arc misses in the
+timing models; its manifest names the commit as ``2bc6093...-dirty``, since runs 69 to 74
+ran in a copy of the clean clone with the flow scripts of 818b64d put in.
 
 What is open
 ------------
@@ -192,6 +195,6 @@ What is open
   designs and now the fourth.
 - Flat hold at FF in capture, -1.6 ps from ``u_drain/drain_req_row[12]`` into slice 1
   (runs 67 and 73), +9.0 ps at sign-off through the slice's model.
-- The threshold-voltage swap has run by stage only (runs 71 to 73). The next clean
+- The threshold-voltage swap has run by stage only (runs 71 to 74). The next clean
   ``make signoff`` of a commit that carries it is the release build, and its top should
   read SIGNOFF OPEN with port skew alone.
