@@ -1248,6 +1248,13 @@ endpoint gains and the mode's worst setup stays at least at the smaller of its s
 5 ps. The sessions only list their twins, and a last session that reads no parasitics
 writes them, since ``extract_parasitics`` drops the routed wires' patches (run 70). On run
 65's database one flop took its twin and the hop went from -6.7 to +5.0 ps (run 69).
+Endpoints at a slice pin are held to 13 ps instead of 2 ps, since the sessions time the
+slices through their timing models, whose hold constraint is one figure at the slice's clock
+pin: at ``u_slice1/drain_req_row[5]`` the model read hold 10.6 ps more than flat timing with
+both levels' parasitics (run 73: -1.6 ps flat in capture at FF). With that margin the drain's
+request flop ahead of it took its twin and flat timing passed hold in every mode (runs 75 and
+76, by stage). The 13 ps rests on that one pin; another slice pin reads at least 12.5 ps more
+in the model than flat, so the flat timing remains the check that decides.
 
 RTL freeze
 ==========

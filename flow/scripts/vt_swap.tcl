@@ -10,6 +10,15 @@
 # endpoint gains and setup in the session's mode stays at least at the smaller of its slack
 # before and VT_SWAP_SETUP_MARGIN. The sessions only list their twins in VT_SWAP_LIST; the
 # database is written by a session that reads no parasitics (mode_repair.tcl).
+#
+# The sessions time the slices through their timing models, and at one slice pin the model
+# read hold 10.6 ps more than flat timing with both levels' parasitics joined: capture at
+# FF, u_slice1/drain_req_row[5], +9.0 ps through the model and -1.6 ps flat into
+# u_slice1/u_drain/read_row[5] (runs 72 and 73; func +12.3 and +1.7 ps). The model's hold
+# constraint is one figure at the slice's clock pin, so it misses the slice's tree running
+# later under the slew that the top's tap gives it. Endpoints at a slice pin are therefore
+# held to VT_SWAP_SLICE_PIN_MARGIN, 13 ps by default: the 10.6 ps and the 2 ps margin of the
+# other endpoints. In run 72's database one endpoint falls under it (the same pin).
 
 # The twins listed in VT_SWAP_LIST, a line for each with the instance and the master
 proc vt_swap_apply {block} {
@@ -77,28 +86,46 @@ proc vt_swap_path_cells {path_end} {
   return $cells
 }
 
+# The hold margin of an endpoint in ps: VT_SWAP_SLICE_PIN_MARGIN at a pin of a slice, the
+# larger of the two, else VT_SWAP_HOLD_MARGIN. The RAMs are blocks too, but their views are
+# the kit's, not a model that this flow wrote, and they keep the plain margin.
+proc vt_swap_margin {pin hold_margin slice_pin_margin} {
+  set inst [$pin instance]
+  if {$inst ne "NULL" && [get_property $inst ref_name] eq "gme_slice"} {
+    return [expr {max($hold_margin, $slice_pin_margin)}]
+  }
+  return $hold_margin
+}
+
 proc vt_swap_hold {block mode} {
   set hold_margin [expr {[info exists ::env(VT_SWAP_HOLD_MARGIN)] ? $::env(VT_SWAP_HOLD_MARGIN) : 2.0}]
+  set slice_pin_margin [expr {[info exists ::env(VT_SWAP_SLICE_PIN_MARGIN)] ? $::env(VT_SWAP_SLICE_PIN_MARGIN) : 13.0}]
   set setup_margin [expr {[info exists ::env(VT_SWAP_SETUP_MARGIN)] ? $::env(VT_SWAP_SETUP_MARGIN) : 5.0}]
   set setup_floor [expr {min([vt_swap_worst max], $setup_margin)}]
-  set path_ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+  set search_margin [expr {max($hold_margin, $slice_pin_margin)}]
+  set path_ends [find_timing_paths -path_delay min -slack_max $search_margin -group_path_count 1000 \
                    -endpoint_path_count 1 -sort_by_slack]
-  puts [format "Vt swap %s: %d endpoints under %.1f ps of hold slack, setup floor %.1f ps" \
-          $mode [llength $path_ends] $hold_margin $setup_floor]
   # Path ends last only until the next search, so their pins and cells are listed first
   set misses {}
   foreach path_end $path_ends {
-    lappend misses [get_property $path_end endpoint] [vt_swap_path_cells $path_end]
+    set end_pin [get_property $path_end endpoint]
+    set margin [vt_swap_margin $end_pin $hold_margin $slice_pin_margin]
+    if {[$path_end slack] * 1e12 < $margin} {
+      lappend misses $end_pin $margin [vt_swap_path_cells $path_end]
+    }
   }
-  foreach {end_pin cells} $misses {
+  puts [format "Vt swap %s: %d endpoints under %.1f ps of hold slack (%.1f ps at slice pins),\
+          setup floor %.1f ps" $mode [expr {[llength $misses] / 3}] $hold_margin $slice_pin_margin \
+          $setup_floor]
+  foreach {end_pin margin cells} $misses {
     puts "Vt swap $mode: [get_full_name $end_pin], cells on its path:\
           [join [lmap cell $cells {get_full_name $cell}] {, }]"
   }
   set swapped 0
   set missed 0
-  foreach {end_pin cells} $misses {
+  foreach {end_pin margin cells} $misses {
     set end_name [get_full_name $end_pin]
-    if {[vt_swap_end_slack $end_pin] >= $hold_margin} {
+    if {[vt_swap_end_slack $end_pin] >= $margin} {
       continue
     }
     foreach cell $cells {
@@ -125,7 +152,7 @@ proc vt_swap_hold {block mode} {
         set file [open $::env(VT_SWAP_LIST) a]
         puts $file [list [[sta::sta_to_db_inst $cell] getName] $twin]
         close $file
-        if {$gained >= $hold_margin} {
+        if {$gained >= $margin} {
           break
         }
       } else {
