@@ -73,3 +73,5 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,commit
 72,gme_top,sign-off of run 71 (OPEN: clocks on port skew; slack and routing pass),+18.4,,+3.7,0,0,5574,36306,818b64d,20-clean-make-signoff
 73,both,own scripts on run 71 (flat timing misses hold on one path across the slice pins; clock report fails; area; IR; shift simulation; clock edges),+12.5,,-1.6,,,,,818b64d,20-clean-make-signoff
 74,both,hand-off views of run 71 (every view read back except the timing models' early arcs),,,,,,,,818b64d,20-clean-make-signoff
+75,gme_top,final (threshold-voltage swap with 13 ps at the slice pins on run 71's routed database by stage; one flop to RVT),+18.4,0,+3.7,0,,5574,36306,e21f4d5,21-slice-pin-hold-margin
+76,both,flat timing on run 75 (passes every mode at both corners; hold +2.5 ps capture FF),+12.5,,+2.5,,,,,e21f4d5,21-slice-pin-hold-margin
