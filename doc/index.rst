@@ -14,3 +14,4 @@ The documents are:
 * *Integration*, what the chip needs around the block
 * *Verification*, the test plan
 * *Design review*, the faults found in the plan and their fixes
+* *Release 1.0*, what the release is, its verdicts, exit criteria, open items and views

@@ -9,23 +9,23 @@ takes M8 and M9 up to the bumps, so chip nets must route around the block rather
 it. The ports are defined in *Interface*. This document gives what the chip needs
 around them.
 
-The figures come from one ``make -j2 signoff`` from a clean checkout of commit 2bc6093,
-described in the run record *make signoff from a clean checkout, and a threshold-voltage swap
-after the last route*. It built the slice (run 63) and signed it off (run 64), with the
-figures of run 41 to the last digit. It then built the top to its final database, with one
-hold ECO on the routed database and a full route after it (run 65), signed the top off (run
-66), ran the project's own scripts on both routed levels (run 67) and wrote the hand-off views
-with ``make handoff`` (run 68). Every timing figure is on extracted parasitics. The block is
+The figures come from release 1.0, one ``make -j2 signoff`` from a clean checkout of commit
+85bd5a7, described in the run record *Release 1.0: make signoff from a clean checkout of
+85bd5a7, and sign-off --release*. It built the slice (run 78) and signed it off (run 79),
+built the top to its final database, with one hold ECO on the routed database, a full route
+after it and a threshold-voltage swap after that (run 80), signed the top off (run 81), ran
+the project's own scripts on both routed levels (run 82) and wrote the hand-off views with
+``make handoff`` (run 83). Every timing figure is on extracted parasitics. The block is
 not signed off. What is still open is listed with its figure in `Open items`_.
 
 Outline
 =======
 
-The die is 574.83 by 186.84 um with the core inset 2.16 um on every side (run 65, the same
+The die is 574.83 by 186.84 um with the core inset 2.16 um on every side (run 80, the same
 outline as every earlier pass). The macros sit as below, in die coordinates with the origin at
 the southwest corner.
 
-.. list-table:: Macros, run 65
+.. list-table:: Macros, run 80
    :header-rows: 1
    :widths: 30 24 22 24
 
@@ -66,7 +66,7 @@ from the placement. The order is therefore not bit order and can change from run
 the chip must take pin positions from the routed layout of the run it integrates. Pins on the
 north and south edges are on M5 and those on the west and east edges on M4.
 
-.. list-table:: Pin positions, run 65
+.. list-table:: Pin positions, run 80
    :header-rows: 1
    :widths: 38 10 10 42
 
@@ -145,20 +145,20 @@ divided by 0.63 V.
      - Power
      - Current per rail
      - Worst drop
-   * - Sign-off of the top, functional, 1.0x (run 66)
-     - 337.2 mW, each slice at 74.85 mW from its own sign-off (run 64)
+   * - Sign-off of the top, functional, 1.0x (run 81)
+     - 337.2 mW, each slice at 74.85 mW from its own sign-off (run 79)
      - 535 mA
      - 1.01% VDD at a clock buffer between run RAM 1 and slice 0 (82.1, 145.0 um), 0.98% VSS in
        the south strip under slice 1 (223.1, 27.5 um), against 1.8%
-   * - Sign-off of the slice, functional, 1.0x (run 64)
+   * - Sign-off of the slice, functional, 1.0x (run 79)
      - 74.85 mW
      - 119 mA
      - 0.25% on each rail at the accumulator RAMs, against 0.6%
-   * - Own IR script, functional peak, 1.25x (run 67)
+   * - Own IR script, functional peak, 1.25x (run 82)
      - 1.25 x 153.9 mW, each slice at 30.4 mW
      - 305 mA
      - top 1.05% VDD and 1.07% VSS (share 2.25%), both levels 1.34% and 1.37% (limit 3%)
-   * - Own IR script, worst shift quarter, 1.25x (run 67)
+   * - Own IR script, worst shift quarter, 1.25x (run 82)
      - 1.25 x 60.8 mW, the ``shift_ph0`` quarter
      - 121 mA
      - top 0.89% VDD and 0.95% VSS, both levels 1.19% and 1.28% (limit 3%)
@@ -211,9 +211,9 @@ its neighbours. The insertion delays from the pin are:
    :widths: 24 26 25 25
 
    * - Clock and mode
-     - Budget edge, mean over the top's registers (run 66)
-     - Mean over every flop of both levels (run 67)
-     - Latest flop (run 67)
+     - Budget edge, mean over the top's registers (run 81)
+     - Mean over every flop of both levels (run 82)
+     - Latest flop (run 82)
    * - ``core_clk``, functional
      - 500.3, 310.3
      - 516.6, 318.6
@@ -249,17 +249,17 @@ of every flop behind the root muxes, without the lockups and the controller's ow
 shift rows are counted from the ``test_clk`` edge at which the phase rises (edge k of a round
 for ``shift_ph`` k). In the top only ``shift_ph0`` clocks flops, so sign-off gives no budget
 edge for the other phases. ``test_clk`` itself clocks only the divider and the controller, at
-a mean of 25.6 ps at SS and 15.4 ps at FF (run 66). Ten controller flops on ``core_clk`` sit
+a mean of 25.6 ps at SS and 15.4 ps at FF (run 81). Ten controller flops on ``core_clk`` sit
 ahead of the root muxes at up to 33.3 ps at SS, with 3.8 ps of skew among them, and the 24
 lockups take their clock at 393.7 to 441.3 ps at SS in functional mode. Both are groups of
-their own (run 67).
+their own (run 82).
 
 The specification allows 600 ps of core insertion and 100 ps of skew over the flops behind the
 root muxes. The routed top has 598.9 ps and 139.3 ps at SS in functional mode (98.1 ps of skew
 at FF), so insertion now fits there, but in capture mode, where the clocks pass the capture
 gates as well, it is 649.4 ps. The latest trunk reaches slice 1's clock pin at 336.7 ps against
 a budget of 330 ps, the deepest slice tree takes 263.9 ps against 250 ps, and the trunks arrive
-46.0 ps apart against 40 ps (run 67). These figures will change with the next tree.
+46.0 ps apart against 40 ps (run 82). These figures will change with the next tree.
 
 Port budgets
 ============
@@ -276,7 +276,7 @@ the scan timing in `Test controller`_. The minimum delay outside is taken as 0 p
      - Ports
      - Clock
      - Budget
-     - Least margin named at these ports, run 66
+     - Least margin named at these ports, run 81
    * - Gradient in
      - ``grad_*``
      - ``core_clk``
@@ -305,7 +305,7 @@ the scan timing in `Test controller`_. The minimum delay outside is taken as 0 p
      - ``shift_ph0``
      - 1.6 ns
      - hold +18.3 ps at SS (``scan_in[3]``). See `Test controller`_ for the hand-off's scan
-       timing (run 68)
+       timing (run 83)
    * - Scan out
      - ``scan_out``
      - ``shift_ph3``
@@ -387,8 +387,8 @@ the master sees neither.
   for.
 
 This slave was changed after the RTL freeze (*Specification*, section RTL freeze). Its paths
-meet timing in every mode at both corners in the top's sign-off (run 66) and in our flat
-timing (run 67).
+meet timing in every mode at both corners in the top's sign-off (run 81) and in our flat
+timing (run 82).
 
 Test controller
 ===============
@@ -397,7 +397,7 @@ The chip's test controller drives ``test_mode``, ``scan_en``, ``scan_in`` and bo
 clocks, and reads ``scan_out`` and ``scan_ph0_out``. The engine's own clock controller turns
 ``scan_en`` into shift and capture windows (*Specification*, section Test clocking). The
 tester follows these rules, with edges counted in rising edges of ``test_clk``. The times
-below are from the hand-off's scan timing (run 68), counted from the ``test_clk`` edge at the
+below are from the hand-off's scan timing (run 83), counted from the ``test_clk`` edge at the
 pin on which the named phase rises.
 
 1. Change ``test_mode`` only while ``core_clk`` and ``fab_clk`` are stopped and no shift
@@ -413,7 +413,7 @@ pin on which the named phase rises.
 4. After the fall the controller stops the phases, lowers the internal scan enable 6 edges
    after the last ``shift_ph0`` rise and gives two ``core_clk`` pulses on every domain. The
    first comes 7.1 to 8.1 ns after the scan enable falls (7.07 to 8.10 ns in the clock-edge
-   test, run 67). A new rise of ``scan_en`` is taken at most 22 edges after the fall's edge 0.
+   test, run 82). A new rise of ``scan_en`` is taken at most 22 edges after the fall's edge 0.
 5. Keep ``scan_in`` stable from 403.4 to 589.2 ps after the ``test_clk`` edge of each
    ``shift_ph0`` rise at SS, and from 238.0 to 330.2 ps at FF, and change it at any other
    time. These are the widest windows over the eight pins. A tester that keeps to the 1.6 ns
@@ -426,7 +426,7 @@ pin on which the named phase rises.
 ``scan_ph0_out`` is the engine's gated ``shift_ph0``. It pulses once per shift, so the
 tester can count shifts by it. Its rising edge leaves the pin 669.7 to 763.7 ps after the
 ``test_clk`` edge at SS and 420.5 to 477.6 ps at FF, and its falling edge 673.5 to 768.2 ps
-and 442.5 to 503.1 ps after the ``test_clk`` edge at which ``shift_ph0`` falls (run 68).
+and 442.5 to 503.1 ps after the ``test_clk`` edge at which ``shift_ph0`` falls (run 83).
 
 There are eight chains. Chain i enters at ``scan_in[i]``, runs through a segment of the top's
 flops on ``shift_ph0`` (core-domain flops first, then fabric-domain flops), then through slice
@@ -434,7 +434,7 @@ flops on ``shift_ph0`` (core-domain flops first, then fabric-domain flops), then
 slice 3's chain i, and leaves at ``scan_out[i]``. The scan flops are SDFH with only a QN
 output, so the data inverts at each flop.
 
-.. list-table:: Chains, from the routed netlists of runs 65 and 63
+.. list-table:: Chains, from the routed netlists of runs 80 and 78
    :header-rows: 1
    :widths: 22 18 60
 
@@ -461,7 +461,7 @@ slice's phase. They sit in the channels between slices, three per chain and 24 i
 channel's eight lockups take that phase from one BUFx4 of their own, fed from the end of the
 sending slice's trunk, so they close a slice tree's depth before the sending slice's flops
 launch. Each chain crossing through a lockup has at least 1,012.1 ps between the lockup's late
-clock and the early clock of the flop it feeds (FF, run 67). The chain and phase map gives
+clock and the early clock of the flop it feeds (FF, run 82). The chain and phase map gives
 every element of every chain in order, with its phase, clock root, polarity and instance. It
 is written from the final netlists by ``scripts/scan_map.py``. In shift the RAMs are held
 idle. The divider and controller flops are not on any chain.
@@ -470,10 +470,9 @@ Hand-off views
 ==============
 
 ``make handoff`` writes these views from the routed databases of one run, with a manifest
-that names the source and the read-back of each. Run 68 wrote them from the databases of runs
-65 and 63, and the chip should take its views from that run. Its manifest gives the commit as
-2bc6093 marked dirty, because sign-off recorded its figures into the clone's table of sign-off
-runs during the build.
+that names the source and the read-back of each. Run 83 wrote them from the databases of runs
+80 and 78, the release build, and the chip should take its views from that run. Its manifest
+gives the commit as 85bd5a7.
 
 .. list-table::
    :header-rows: 1
@@ -498,13 +497,13 @@ runs during the build.
    * - Scan timing
      - setup, hold and output change of every scan port against ``test_clk`` at SS and FF
    * - Chain and phase map
-     - as described in `Test controller`_. The map of run 68 is the same, row for row, as
-       the committed one, and the shift simulation of run 67 flushed every chain with it
+     - as described in `Test controller`_. The map of run 83 is the same, row for row, as
+       the committed one, and the shift simulation of run 82 flushed every chain with it
    * - IR reports
-     - the IR report of both workloads (run 67), a summary of it, and a drop map of each
+     - the IR report of both workloads (run 82), a summary of it, and a drop map of each
        level, workload and rail
 
-Every view reads back (run 68) except the timing models' early clock-to-output arcs. The
+Every view reads back (run 83) except the timing models' early clock-to-output arcs. The
 models carry only the late clock-to-output delay, so their early arcs are optimistic.
 Against flat timing with extracted parasitics the top's model is up to 270.2 ps early at SS,
 194.9 ps at TT and 149.1 ps at FF (``ahb_hresp`` from ``fab_clk``), and the slice's up to
@@ -517,21 +516,18 @@ run and not read back.
 Open items
 ==========
 
-The top is not signed off. Its sign-off (run 66) ended in SIGNOFF FAIL with 27 checks passed.
-Slack fails because hold misses by 6.7 ps at FF at one scan hop, and clocks are open on port
-skew (65.7 ps). The slice is signed off (SIGNOFF PASS, run 64). The project's flat timing and
-clock report fail (run 67), and the other own scripts pass.
+The top is not signed off. Its sign-off (run 81) ended in SIGNOFF OPEN with 28 checks
+passed and clocks open on port skew alone (65.7 ps), and ``signoff run --release``, where
+nothing may be open, gave SIGNOFF FAIL on the same item (run 85). The slice is signed off
+(SIGNOFF PASS, run 79, and with ``--release``, run 84). The project's flat timing and clock
+report fail (run 82), and the other own scripts pass.
 
-Since that run the top's flow ends with a threshold-voltage swap after the last route
-(``flow/scripts/vt_swap.tcl``). It swaps cells on a path that still misses hold to their RVT
-twins, which have the same size and pins, so no wire moves. Run by stage on run 65's routed
-database (run 69), it swapped one flop and mended the hop to +5.0 ps, with setup unchanged at
-+18.4 ps. The first sign-off of that database (run 70) found wire patches lost by the swap's
-sessions, which now write the twins from a session that reads no parasitics. Run again so
-(run 71), the swap's database reads SIGNOFF OPEN with 28 checks passed and clocks open on
-port skew alone (run 72), and the project's flat timing reads the hop at +1.7 ps (run 73).
-The hand-off views of run 68 do not have the swap. Not yet run: a clean ``make signoff`` of
-a commit that carries it.
+The top's flow ends with a threshold-voltage swap after the last route
+(``flow/scripts/vt_swap.tcl``), which gives the cells on a path that still misses hold their
+RVT twins, with the same size and pins, so no wire moves. In the release build it gave the
+scan hop ``u_csr/u_crossing/counts[127]`` to ``counts[130]`` in the fabric domain, which the
+full route after the hold ECO had left at -6.7 ps at FF, its RVT twin, and the hop went to
++5.0 ps with setup unchanged (run 80).
 
 .. list-table::
    :header-rows: 1
@@ -539,44 +535,38 @@ a commit that carries it.
 
    * - Item
      - Figure
-   * - Hold (sign-off)
-     - -6.7 ps at FF, and -0.9 ps at SS and TT, in every mode at one endpoint,
-       ``u_csr/u_crossing/counts[130]$_DFFE_PP_/SI``, a scan hop from ``counts[127]`` in the
-       fabric domain between two taps of ``fab_clk`` (run 66). The routed ECO left it with
-       15 ps or more, and the full route after the ECO laid a longer wire at the last delay
-       cell ahead of the capturing tap, which took at least 21.7 ps from it. The
-       threshold-voltage swap mends it by stage, +3.7 ps at sign-off (runs 71 and 72)
    * - Hold (flat timing)
-     - the same hop, and in capture at FF one more path, -1.6 ps from the top's
-       ``u_drain/drain_req_row[12]`` into slice 1's ``u_drain/read_row[5]`` across the slice
-       pins (run 67). Sign-off, which times the slice through its model, gives the same path
-       +9.0 ps at the slice pin (run 66). On the swapped database this path alone is left,
-       at -1.6 ps (run 73)
+     - in capture at FF, -1.6 ps from the top's ``u_drain/drain_req_row[12]`` into slice 1's
+       ``u_drain/read_row[5]`` across the slice pins (run 82). Sign-off, which times the slice
+       through its model, gives the same path +9.0 ps at the slice pin (run 81). Commit
+       e21f4d5, after the release, holds slice pins to 13 ps in the swap; by stage it gave the
+       request flop its RVT twin and flat timing passed hold in every mode (runs 75 to 77), but
+       no clean ``make signoff`` has run with it
    * - Port skew (sign-off)
      - 65.7 ps against 50 ps at 78 of 1,691 ``core_clk`` port registers in functional mode at
        SS, and 65.1 ps at 78 of 1,805 in capture, at the drain's output registers. Their gate
        clones, ICGx5 cells that drive 24 flops each with no tree below them, stand behind
        different numbers of delay cells, so the registers spread over about 85 ps (434.6 to
-       519.4 ps at SS, run 67). Counting 4 ps of routed delay for each delay cell at the tree
+       519.4 ps at SS, run 82). Counting 4 ps of routed delay for each delay cell at the tree
        step brought the clock's mean from 536.4 ps (run 57) to 500.3 ps at SS but left the
-       earliest of these registers further ahead of it. The item passes at TT and FF (run 66)
+       earliest of these registers further ahead of it. The item passes at TT and FF (run 81)
    * - Insertion and skew (clock report)
      - core insertion 598.9 ps at SS, within 600 ps, but 649.4 ps in capture, skew 139.3 ps
        against 100 ps (143.0 ps in capture, and 98.1 ps at FF), trunk 336.7 ps against
        330 ps, slice tree 263.9 ps against 250 ps, trunks 46.0 ps apart against 40 ps, and a
-       core port register 81.7 ps from its clock's mean against 50 ps (run 67). Four tree
+       core port register 81.7 ps from its clock's mean against 50 ps (run 82). Four tree
        designs have missed these limits
    * - Hand-off
      - the timing models' early clock-to-output arcs, up to 270.2 ps optimistic at SS in the
-       top's model and 24.0 ps in the slice's (see `Hand-off views`_, run 68)
+       top's model and 24.0 ps in the slice's (see `Hand-off views`_, run 83)
 
-Sign-off of the top (run 66) met setup in every mode at SS, TT and FF (worst +18.4 ps in
-functional and capture modes at SS), slew and capacitance, clock slew, DRC, LVS, equivalence
+Sign-off of the top (run 81) met setup and hold in every mode at SS, TT and FF (worst setup
++18.4 ps in functional and capture modes at SS, worst hold +3.7 ps at FF), slew and capacitance, clock slew, DRC, LVS, equivalence
 and static IR. Flat timing of both levels meets setup in every mode at both corners (worst
 +12.5 ps in capture at SS) and misses hold as listed above, shift phase separation is
 833.8 ps at SS and 887.8 ps at FF against 800 ps, and the shift simulation on the final
 netlists passes through every chain, with the shift window ending in each of the four divider
-states (run 67).
+states (run 82).
 
 Some figures rest on estimates or on a model of the slice:
 
@@ -586,8 +576,8 @@ Some figures rest on estimates or on a model of the slice:
   requirements' estimate or the estimate alone (see `Power`_).
 * The top's sign-off timing, which reads each slice through its Liberty timing model. Our
   flat timing of both levels, with the two levels' parasitics joined at the slice pins, finds
-  the same hold miss at the scan hop and one more into slice 1 (see `Open items`_), and its
-  worst setup is 12.5 ps against sign-off's 18.4 ps (run 67).
+  one hold miss into slice 1 that sign-off does not (see `Open items`_), and its
+  worst setup is 12.5 ps against sign-off's 18.4 ps (run 82).
 * The top's placement and routing, which see each slice as its LEF abstract. LVS traces the
   top's metal and vias to the pins of the cells, the slices and the run RAMs without looking
   inside them, because the kit has no LVS deck. DRC takes each run RAM as its LEF pins, and

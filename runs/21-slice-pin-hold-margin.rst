@@ -1,7 +1,7 @@
 Hold margin at the slice pins in the threshold-voltage swap
 ===========================================================
 
-This record covers runs 75 and 76, both by stage on a copy of run 71's routed database (the
+This record covers runs 75 to 77, all by stage on a copy of run 71's routed database (the
 clean run of 2bc6093 with the threshold-voltage swap of 818b64d), in
 ``/var/cache/chiton-gme/runK``. It is the first attempt at the flat timing's last miss.
 
@@ -71,6 +71,16 @@ its slice pin at 15 ps or more (it was not among the endpoints under 15 ps that 
 listed), so the model's error there is at least 12.5 ps, more than the 10.6 ps that set the
 margin. The margin therefore rests on one measured pin and is not a bound: the flat timing
 stays the check that decides, and a slice pin that the model reads above 13 ps can still miss
-flat. Sign-off was not run on run 75: the database differs from run 71's, which
-sign-off read in run 72, only in the one flop's master. The change is on main after release
-1.0 and has not yet run in a ``make signoff`` from a clean checkout.
+flat.
+
+Run 77, sign-off of run 75 (``signoff run signoff/gme_top.toml -j 2`` with an ``--out`` of its
+own; the copy's ``signoff/pending`` and ``runs/signoff.csv`` were those of 2bc6093)::
+
+    PASS  slack        63 of 63 items passed, 1236 s
+    OPEN  clocks       16 of 18 items passed, 2912 s
+            fail port_skew/func/SS/core_clk: 0.065695 ns (at most 0.05), ...
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN gme_top (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +18.4 ps and hold +3.7 ps, as in run 72. The change is on main after release 1.0 and has
+not yet run in a ``make signoff`` from a clean checkout.

@@ -75,3 +75,12 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,commit
 74,both,hand-off views of run 71 (every view read back except the timing models' early arcs),,,,,,,,818b64d,20-clean-make-signoff
 75,gme_top,final (threshold-voltage swap with 13 ps at the slice pins on run 71's routed database by stage; one flop to RVT),+18.4,0,+3.7,0,,5574,36306,e21f4d5,21-slice-pin-hold-margin
 76,both,flat timing on run 75 (passes every mode at both corners; hold +2.5 ps capture FF),+12.5,,+2.5,,,,,e21f4d5,21-slice-pin-hold-margin
+77,gme_top,sign-off of run 75 (OPEN: clocks on port skew; slack and routing pass),+18.4,,+3.7,0,0,5574,36306,e21f4d5,21-slice-pin-hold-margin
+78,gme_slice,final (release build: clean make -j2 signoff of 85bd5a7),+11.9,0,+2.2,0,0,3338,26473,85bd5a7,22-release-1.0
+79,gme_slice,sign-off of run 78 (PASS),+11.9,,+2.2,0,0,3338,26473,85bd5a7,22-release-1.0
+80,gme_top,final (release build; ECO and full route; threshold-voltage swap of one flop),+18.4,0,+3.7,0,0,5574,36306,85bd5a7,22-release-1.0
+81,gme_top,sign-off of run 80 (OPEN: clocks on port skew; slack and routing pass),+18.4,,+3.7,0,0,5574,36306,85bd5a7,22-release-1.0
+82,both,own scripts on runs 78 and 80 (flat timing misses hold on one path across the slice pins; clock report fails; area; IR; shift simulation; clock edges),+12.5,,-1.6,,,,,85bd5a7,22-release-1.0
+83,both,hand-off views of runs 78 and 80 (every view read back except the timing models' early arcs),,,,,,,,85bd5a7,22-release-1.0
+84,gme_slice,sign-off --release of run 78 (PASS),+11.9,,+2.2,0,0,3338,26473,85bd5a7,22-release-1.0
+85,gme_top,sign-off --release of run 80 (FAIL: clocks on port skew),+18.4,,+3.7,0,0,5574,36306,85bd5a7,22-release-1.0

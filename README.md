@@ -10,53 +10,66 @@ RAMs), placed four times. Full scan runs with four staggered shift phases.
 
 ![gme_top after routing](runs/gme_top_routed.png)
 
-The design is **not signed off**. The figures below come from one `make -j2 signoff` from a
-clean checkout of commit 2bc6093 (runs 63 to 68, in the run record *make signoff from a clean
-checkout, and a threshold-voltage swap after the last route*). The slice gives **SIGNOFF
-PASS** (run 64) with the figures of run 41 to the last digit. The top ended **SIGNOFF FAIL**
-(run 66): hold misses by 6.7 ps at FF at one scan hop in the fabric domain, which the
-routed ECO's full route moved by 21.7 ps, and clocks are open on port skew (65.7 ps against
-50 ps at 78 of the drain's output registers); setup, slew, capacitance, DRC, IR and every
-other check pass. Since that run the flow ends with a threshold-voltage swap
-(`flow/scripts/vt_swap.tcl`, commits be33f42 and 818b64d). Run by stage on run 65's routed
-database, it gave one flop its RVT twin, which has the same pins, and the hop went to +5.0 ps
-with setup unchanged (run 71); sign-off of that database reads **SIGNOFF OPEN** (run 72, 28
-checks pass, clocks open on port skew alone). No clean `make signoff` has yet run with the
-swap. The project's flat timing passes setup in every mode. In the clean run it misses hold
-at the same hop (run 67); with the swap one path is left, in capture at FF by 1.6 ps from the
-drain into slice 1, which sign-off, timing the slice through its model, reads at +9.0 ps
-(run 73, listed). Its clock report fails on skew (139.3 ps), capture insertion (649.4 ps)
-and the trunk and slice tree shares, while functional insertion at SS is 598.9 ps against
-600 ps. The RTL was frozen at 93e14b6; the one change since, the AHB-Lite wait state, is listed with
-its reason in the specification's RTL freeze section.
+The design is **not signed off**. **Release 1.0 is commit 85bd5a7.** Its figures come from
+one `make -j2 signoff` from a clean checkout of that commit (runs 78 to 83) and from
+`signoff run --release` of each level on that build (runs 84 and 85), all in the run record
+*Release 1.0: make signoff from a clean checkout of 85bd5a7, and sign-off --release*; the
+release note is *Release 1.0* in doc/.
+
+- gme_slice: **SIGNOFF PASS**, 28 checks (run 79), and SIGNOFF PASS with `--release`, 29
+  checks (run 84). Die 11,413 um2, 53.71% utilization, setup +11.9 ps, hold +2.2 ps.
+- gme_top: **SIGNOFF OPEN**, 28 checks pass, clocks open on port skew alone: 65.7 ps against
+  50 ps at 78 of the drain's 1,691 output registers (run 81). With `--release`, where nothing
+  may be open, **SIGNOFF FAIL** on that item, 29 checks pass (run 85). Setup +18.4 ps, hold
+  +3.7 ps over every mode and corner; DRC, LVS, IR, equiv and rtl pass.
+- Own scripts (run 82): flat timing passes setup in every mode and misses hold by 1.6 ps in
+  capture at FF on one path from the drain into slice 1, which sign-off, timing the slice
+  through its model, reads at +9.0 ps. The clock report fails on skew (139.3 ps), capture
+  insertion (649.4 ps) and the trunk and slice-tree shares; functional insertion at SS is
+  598.9 ps against 600 ps. Area, IR at 1.25x, the shift simulation and the clock edges pass.
+- Hand-off (run 83): every view written and read back, except the timing models' early
+  clock-to-output arcs (listed).
+
+Sign-off's `--record` left `runs/signoff.csv` byte for byte as committed, so every figure
+that it records repeats run 72 (the swap by stage on the clean run of 2bc6093). Since the
+release, main holds the slice pins to 13 ps of hold margin in the threshold-voltage swap
+(e21f4d5): by stage on run 71's database it gave the drain's request flop its RVT twin, and
+flat timing passes hold in every mode at both corners (runs 75 to 77, in the run record *Hold
+margin at the slice pins in the threshold-voltage swap*). No clean `make signoff` has run
+with that change. A second clean `make signoff` of 85bd5a7, to show that the release
+repeats, was started in this session and had not ended when these records landed. The RTL
+was frozen at 93e14b6; the one change since, the AHB-Lite wait state, is listed with its
+reason in the specification's RTL freeze section.
 
 ## Targets and results
 
-Figures name the run in `runs/runs.csv`. Runs 63 to 68 are one `make -j2 signoff` from a
-clean checkout of 2bc6093, timed on extracted parasitics. RAM timing rests on typical-only
-views, so every figure through a RAM is an estimate.
+Figures name the run in `runs/runs.csv`. Runs 78 to 83 are the release build, one
+`make -j2 signoff` from a clean checkout of 85bd5a7, timed on extracted parasitics; runs 84
+and 85 are `signoff run --release` on it. RAM timing rests on typical-only views, so every
+figure through a RAM is an estimate.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0 GHz core, 800 MHz fabric | func setup at SS: slice +11.9 ps; top +18.4 ps (sign-off), +14.5 ps (flat timing) | runs 64, 66, 67; 2bc6093 |
-| capture and shift modes | closed at both corners | slice met; top setup met in both (capture +12.5 ps, shift +66.5 ps at SS in flat timing); hold as below | runs 64, 66, 67 |
-| hold | closed, both corners, every phase boundary | slice +2.2 ps; top -6.7 ps at FF at one scan hop in every mode (sign-off and flat timing), +3.7 ps at sign-off after the threshold-voltage swap (run 72, by stage); flat timing -1.6 ps at FF in capture on one path into slice 1 (listed); lockup chain crossings 1,012.1 ps (FF) | runs 64, 66, 67, 72, 73 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 64, 2bc6093 |
-| top sign-off | SIGNOFF PASS | clean run: SIGNOFF FAIL, 27 checks pass, slack fails (the one hop), clocks open on port skew; with the swap by stage: SIGNOFF OPEN, 28 pass, clocks open on port skew (see `signoff/pending`) | run 66, 2bc6093; run 72, 818b64d |
-| static IR at 1.25x, from the bumps | 3% per rail (slice 0.75%, top 2.25%) | functional peak, both levels 1.34% VDD and 1.37% VSS; shift 1.19% and 1.28%. Sign-off at 1.0x from the bumps: slice 0.25%, top 1.01% | runs 64, 66, 67 |
-| core insertion | at most 600 ps | 598.9 ps at SS in func (trunk 336.7 ps, slice tree 263.9 ps); 649.4 ps in capture | run 67 |
-| skew | at most 100 ps | 139.3 ps at SS, 98.1 ps at FF, over the flops behind the root muxes; the controller's flops (3.8 ps) and the lockups are groups of their own | run 67 |
-| shift phase separation | at least 800 ps | 833.8 ps at SS and 887.8 ps at FF over every flop; chain crossings through the lockups 1,012.1 ps at FF (1,028.2 ps at SS) | run 67 |
-| distinct rows | one beat per cycle | 1000 beats per 1000 cycles | bench test=sustained, runs 64, 66 |
-| duplicate rows | at most 5 cycles a beat | 4 cycles a beat | bench test=sustained, runs 64, 66 |
-| cells, slice | about 26,000, 8 macros | 22,065 synthesized, 26,473 placed (LANES = 8, the most allowed) | run 63, 2bc6093 |
-| cells, top own | about 16,000, 2 macros | 25,257 synthesized, 36,306 routed (by unit in the specification) | runs 65, 66 |
-| slice outline | 54% utilization | die 109.512 x 104.220 um (11,413 um2), 53.71% routed | run 63 |
-| top outline | 3:1, channels at most 12 um | die 574.830 x 186.840 um (107,401 um2), 55.98% routed, channels 10.8 um | runs 66, 67 |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 67 |
-| hold buffers | at most 10% of cell area | slice 6.93%, top 8.51% | run 67 |
-| mutants caught | 26 of 30, 14 of 20 | top 27 and 19, slice 29 and 17 | runs 64, 66 |
-| coverage | 90% of lines and branches | top 99.4% and 99.7%, slice 100% and 100% | runs 64, 66 |
+| clock | 1.0 GHz core, 800 MHz fabric | func setup at SS: slice +11.9 ps; top +18.4 ps (sign-off), +14.5 ps (flat timing) | runs 79, 81, 82; 85bd5a7 |
+| capture and shift modes | closed at both corners | slice met; top setup met in both at sign-off, and in flat timing +12.5 ps in capture and +66.5 ps in shift at SS; hold as below | runs 79, 81, 82 |
+| hold | closed, both corners, every phase boundary | slice +2.2 ps; top +3.7 ps at sign-off over every mode and corner; flat timing -1.6 ps at FF in capture on one path into slice 1 (listed; +2.5 ps by stage with e21f4d5, run 76); lockup chain crossings 1,012.1 ps (FF) | runs 79, 81, 82 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release` SIGNOFF PASS, 29 checks | runs 79, 84; 85bd5a7 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, clocks open on port skew (see `signoff/pending`); with `--release` SIGNOFF FAIL on that item, 29 pass | runs 81, 85; 85bd5a7 |
+| static IR at 1.25x, from the bumps | 3% per rail (slice 0.75%, top 2.25%) | functional peak, both levels 1.34% VDD and 1.37% VSS; shift 1.19% and 1.28%. Sign-off at 1.0x from the bumps: slice 0.25%, top 1.01% | runs 79, 81, 82 |
+| core insertion | at most 600 ps | 598.9 ps at SS in func (trunk 336.7 ps, slice tree 263.9 ps); 649.4 ps in capture | run 82 |
+| skew | at most 100 ps | 139.3 ps at SS, 98.1 ps at FF, over the flops behind the root muxes; the controller's flops (3.8 ps) and the lockups are groups of their own | run 82 |
+| shift phase separation | at least 800 ps | 833.8 ps at SS and 887.8 ps at FF over every flop; chain crossings through the lockups 1,012.1 ps at FF (1,028.2 ps at SS) | run 82 |
+| shift simulation | every chain, four staggered phases, every divider start state | SCAN PASS on the final netlists: all 8 chains flushed in each of the four shift windows | run 82 |
+| distinct rows | one beat per cycle | 1000 beats per 1000 cycles | bench test=sustained, runs 79, 81 |
+| duplicate rows | at most 5 cycles a beat | 4 cycles a beat | bench test=sustained, runs 79, 81 |
+| cells, slice | about 26,000, 8 macros | 22,065 synthesized, 26,473 placed (LANES = 8, the most allowed) | run 78 |
+| cells, top own | about 16,000, 2 macros | 25,257 synthesized, 36,306 routed (by unit in the specification) | runs 80, 81 |
+| slice outline | 54% utilization | die 109.512 x 104.220 um (11,413 um2), 53.71% routed | run 78 |
+| top outline | 3:1, channels at most 12 um | die 574.830 x 186.840 um (107,401 um2), 55.98% routed, channels 10.8 um | runs 80, 82 |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | run 82 |
+| hold buffers | at most 10% of cell area | slice 6.93%, top 8.51% | run 82 |
+| mutants caught | 26 of 30, 14 of 20 | top 27 and 19, slice 29 and 17 | runs 79, 81 |
+| coverage | 90% of lines and branches | top 99.4% and 99.7%, slice 100% and 100% | runs 79, 81 |
 
 ## Issues
 
@@ -65,8 +78,8 @@ views, so every figure through a RAM is an estimate.
 | Trial netlist: specification, model, RTL, bench, constraints, both levels placed | closed |
 | Cases from a second review of the plan | closed |
 | First full pass: scan chains, clock trees, routing, GDS, sign-off, RTL freeze | closed |
-| Closure to SIGNOFF PASS at both levels | open. Done: slice outline at 54% and signed off again; top grid from a current budget, IR met from the bumps; M4 bars at the RAM rail vias (DRC passes); clock ports buffered; the tree step timing its own clock wires at their routed figure; lockups on the slice trunk ends through a buffer of their own; chains in tree order; the drain's gate clones driving their flops directly (enable setup met); every sign-off mode repaired on the global routes and again on the routed database (setup, hold, slew and capacitance met at sign-off); flat timing across the slice pins with both levels' parasitics (passes); shift phase separation met; AHB-Lite outputs registered; equiv and rtl pass; the top's size by unit; one `make signoff` from a clean checkout (runs 63 to 68: slice SIGNOFF PASS, top SIGNOFF FAIL on one hold endpoint). Open: that hold endpoint, mended by the threshold-voltage swap by stage (run 72: SIGNOFF OPEN, port skew alone); flat hold -1.6 ps on one path into slice 1; port skew at the drain's output registers (65.7 ps, four tree designs); skew 139.3 ps and capture insertion 649.4 ps (listed); a clean `make signoff` of the commit with the swap |
-| Hand-off views, integration notes and release 1.0 | open. Done: `make handoff` with its views, read-backs and manifest, run in the clean `make signoff` (run 68); the integration notes brought to the fourth pass (runs 56 to 61). Open: the timing models' early clock-to-output arcs, the integration notes' figures from the release build, the release |
+| Closure to SIGNOFF PASS at both levels | open. Done: slice outline at 54% and signed off again; top grid from a current budget, IR met from the bumps; M4 bars at the RAM rail vias (DRC passes); clock ports buffered; the tree step timing its own clock wires at their routed figure; lockups on the slice trunk ends through a buffer of their own; chains in tree order; the drain's gate clones driving their flops directly (enable setup met); every sign-off mode repaired on the global routes and again on the routed database; the threshold-voltage swap after the last route; AHB-Lite outputs registered; equiv and rtl pass; the top's size by unit; the release build, a clean `make signoff` of 85bd5a7 (runs 78 to 83: slice SIGNOFF PASS, top SIGNOFF OPEN on port skew alone, setup and hold met at sign-off). Open: port skew at the drain's output registers (65.7 ps, four tree designs); the clock report's skew 139.3 ps and capture insertion 649.4 ps (four tree designs); flat hold -1.6 ps on one path into slice 1, mended by stage with e21f4d5 (runs 75 to 77) but not yet in a clean run |
+| Hand-off views, integration notes and release 1.0 | open. Done: `make handoff` with its views, read-backs and manifest, run in the release build (run 83); `signoff run --release` of both levels on that build (runs 84 and 85: slice SIGNOFF PASS, top SIGNOFF FAIL on port skew); the release note and the integration notes at the release build's figures. Open: the timing models' early clock-to-output arcs; the second clean `make signoff` of 85bd5a7 that shows the release repeats (started, not yet ended) |
 
 ## Using the repository
 
