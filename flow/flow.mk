@@ -53,7 +53,7 @@ flow-slice-route: flow-slice-cts
 flow-slice-final: flow-slice-route
 	$(SLICE_ORFS) finish
 
-# flow-slice-views: abstract LEF, one Liberty model and the mean clock latency a corner
+# flow-slice-views: abstract LEF, the late and early Liberty models and the mean clock latency a corner
 SLICE_VIEW_SOURCE ?= 6_final
 flow-slice-views: flow-slice-final
 	mkdir -p $(SLICE_VIEWS)
@@ -126,14 +126,18 @@ handoff:
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF)/gme_top $(HANDOFF)/test
 	status=0; \
 	$(HANDOFF_SCRIPT) collect --build $(HANDOFF_BUILD) --out $(HANDOFF) || status=1; \
+	VIEW_DIR=$(HANDOFF)/gme_top VIEW_ODB=$(HANDOFF_TOP)/layout/final.odb \
+		VIEW_SLICE_LIB=$(HANDOFF)/gme_slice/gme_slice_slow.lib \
+		$(HANDOFF_OPENROAD) $(FLOW_SCRIPTS)/top_views.tcl > $(HANDOFF_WORK)/top_views.log 2>&1 \
+		|| { echo "FAIL top abstract, see $(HANDOFF_WORK)/top_views.log"; status=1; }; \
 	for pair in $(HANDOFF_CORNERS); do \
 		corner=$${pair%:*}; name=$${pair#*:}; \
 		VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF)/gme_top VIEW_WORK=$(HANDOFF_WORK) \
-		VIEW_ODB=$(HANDOFF_TOP)/layout/final.odb VIEW_SPEF=$(HANDOFF_TOP)/parasitics/$$name.spef \
-		VIEW_SDC=$(HANDOFF_TOP)/timing/func/$$name/effective.sdc \
-		VIEW_SLICE_LIB=$(HANDOFF)/gme_slice/gme_slice_$$corner.lib \
-		$(HANDOFF_OPENROAD) $(FLOW_SCRIPTS)/top_views.tcl > $(HANDOFF_WORK)/top_views_$$corner.log 2>&1 \
-			|| { echo "FAIL top views at $$corner, see $(HANDOFF_WORK)/top_views_$$corner.log"; status=1; }; \
+		VIEW_SPEF=$(HANDOFF_TOP)/parasitics/$$name.spef VIEW_SDC=$(HANDOFF_TOP)/timing/func/$$name/effective.sdc \
+		VIEW_TOP_NETLIST=$(HANDOFF)/gme_top/gme_top.v VIEW_SLICE_NETLIST=$(HANDOFF)/gme_slice/gme_slice.v \
+		VIEW_SLICE_SPEF=$(HANDOFF_BUILD)/signoff/gme_slice/parasitics/$$name.spef \
+		$(HANDOFF_STA) $(FLOW_SCRIPTS)/top_model.tcl > $(HANDOFF_WORK)/top_model_$$corner.log 2>&1 \
+			|| { echo "FAIL top timing models at $$corner, see $(HANDOFF_WORK)/top_model_$$corner.log"; status=1; }; \
 	done; \
 	for mode in func capture shift; do \
 		MODE_NAME=$$mode MODE_SDC=$(HANDOFF_TOP)/timing/$$mode/SS/effective.sdc \

@@ -20,8 +20,9 @@ SUPPLY = 0.63
 # source build, how it is made). Copies are made by 'collect', the rest by their scripts.
 VIEWS = []
 for corner in CORNERS:
-    VIEWS.append((f"gme_slice/gme_slice_{corner}.lib", f"slice timing model, {corner} corner",
-                  f"flow/views/gme_slice/gme_slice_{corner}.lib", "copy"))
+    for suffix, what in (("", "slice timing model"), ("_early", "slice early timing model (read_liberty -min)")):
+        VIEWS.append((f"gme_slice/gme_slice_{corner}{suffix}.lib", f"{what}, {corner} corner",
+                      f"flow/views/gme_slice/gme_slice_{corner}{suffix}.lib", "copy"))
 VIEWS += [
     ("gme_slice/gme_slice.lef", "slice abstract", "flow/views/gme_slice/gme_slice.lef", "copy"),
     ("gme_slice/gme_slice.gds", "slice layout", "flow/results/asap7/gme_slice/base/6_final.gds", "copy"),
@@ -37,9 +38,10 @@ for mode in ("func", "capture", "shift"):
                   f"signoff/gme_top/timing/{mode}/SS/effective.sdc", "flow/scripts/mode_sdc.tcl"))
 VIEWS.append(("gme_top/gme_top.lef", "top abstract", "signoff/gme_top/layout/final.odb", "flow/scripts/top_views.tcl"))
 for corner, name in CORNERS.items():
-    VIEWS.append((f"gme_top/gme_top_{corner}.lib", f"top timing model of the func mode, {corner} corner",
-                  f"signoff/gme_top/layout/final.odb, signoff/gme_top/parasitics/{name}.spef, "
-                  f"signoff/gme_top/timing/func/{name}/effective.sdc", "flow/scripts/top_views.tcl"))
+    for suffix, what in (("", "top timing model"), ("_early", "top early timing model (read_liberty -min)")):
+        VIEWS.append((f"gme_top/gme_top_{corner}{suffix}.lib", f"{what} of the func mode, {corner} corner",
+                      f"flow/results/asap7/gme_{{top,slice}}/base/6_final.v, signoff/gme_{{top,slice}}/parasitics/{name}.spef, "
+                      f"signoff/gme_top/timing/func/{name}/effective.sdc", "flow/scripts/top_model.tcl"))
 VIEWS += [
     ("test/gme_top_scan_map.tsv", "chain and phase map", "flow/results/asap7/gme_{top,slice}/base/6_final.v",
      "scripts/scan_map.py"),

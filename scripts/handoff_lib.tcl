@@ -19,6 +19,18 @@ proc handoff_filter_sdc {in out drop} {
 set handoff_model_drops {set_input_delay set_output_delay set_load set_driving_cell set_input_transition
   set_timing_derate set_clock_latency}
 
+# The top linked with its four slices from the netlists, each slice with the slice's
+# own parasitics and the top with its own
+proc handoff_read_flat_top {top_netlist slice_netlist slice_spef top_spef} {
+  read_verilog $top_netlist
+  read_verilog $slice_netlist
+  link_design gme_top
+  foreach slice [get_cells -filter "ref_name == gme_slice" *] {
+    read_spef -path [get_full_name $slice] $slice_spef
+  }
+  read_spef $top_spef
+}
+
 # Clocks that an SDC creates on ports: {clock port ...}
 proc handoff_port_clocks {sdc} {
   set channel [open $sdc]
@@ -96,8 +108,8 @@ proc handoff_merge {name key value side} {
 }
 
 # Clock to output: the latest and earliest arrival at each output port from each
-# clock's edge, in ps, as the model's clock to output arcs hold them
-proc handoff_output_arcs {clocks} {
+# clock's edge for each transition of the port, in ps: {side port clock edge transition}
+proc handoff_output_arrivals {clocks} {
   sta::worst_slack_cmd max
   sta::worst_slack_cmd min
   set found {}
@@ -114,7 +126,7 @@ proc handoff_output_arcs {clocks} {
             }
             set edge [expr {$mark eq "^" ? "rise" : "fall"}]
             set delay [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e12}]
-            handoff_merge found [list clock_to_output $side [get_full_name $port] $clock $edge] $delay $side
+            handoff_merge found [list $side [get_full_name $port] $clock $edge $transition] $delay $side
           }
           $paths finish
         }
@@ -122,6 +134,98 @@ proc handoff_output_arcs {clocks} {
     }
   }
   return $found
+}
+
+# The same as the model's clock to output arcs hold them, the worst over both transitions
+proc handoff_output_arcs {clocks} {
+  set found {}
+  dict for {key delay} [handoff_output_arrivals $clocks] {
+    lassign $key side port clock edge
+    handoff_merge found [list clock_to_output $side $port $clock $edge] $delay $side
+  }
+  return $found
+}
+
+# The early timing model. write_timing_model writes the latest clock-to-output delay
+# alone, which the chip would also read as the earliest. This copies the late model
+# written in the same session and moves each clock-to-output table (cell_rise and
+# cell_fall of a rising_edge or falling_edge arc) by the earliest less the latest
+# arrival of its port, clock edge and transition, so that the copy, read with
+# read_liberty -min, gives the earliest arrival at the session's load. The slew
+# tables, setup, hold and clock tree arcs are the late model's. An edge arc with no
+# such arrivals, or a table that is not on one line, stops the copy. The model is
+# written without the SDC's derates (its late arcs equal flat timing without them), so
+# the arrivals are taken without them too, which leaves the session without derates.
+proc handoff_write_early_model {late early library} {
+  unset_timing_derate
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict lappend ports [get_name $clock] [get_full_name $source]
+    }
+  }
+  set shift {}
+  set arrivals [handoff_output_arrivals [dict keys $ports]]
+  dict for {key delay} $arrivals {
+    lassign $key side port clock edge transition
+    if {$side ne "max" || ![dict exists $arrivals [lreplace $key 0 0 min]]} {
+      continue
+    }
+    set move [expr {[dict get $arrivals [lreplace $key 0 0 min]] - $delay}]
+    foreach related [dict get $ports $clock] {
+      # Clocks on one port share its arcs, so the earliest of them counts
+      handoff_merge shift [list $port $related $edge $transition] $move min
+    }
+  }
+  set channel [open $late]
+  set lines [split [read $channel] \n]
+  close $channel
+  set out {}
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set moved 0
+  set largest 0.0
+  foreach line $lines {
+    if {[regexp {^library\s*\(\S+\)\s*\{} $line]} {
+      set line "library ($library) \{"
+    } elseif {[regexp {^\s*comment\s*:} $line]} {
+      set line "  comment : \"early clock-to-output delays: [file tail $late] with each clock-to-output table moved by the earliest less the latest arrival, written by handoff_write_early_model\";"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+      set related ""
+      set type ""
+      set table ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> table]} {
+    } elseif {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall} && [regexp {^\s*values\(} $line]} {
+      if {![regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head numbers tail]} {
+        error "[file tail $late]: a $table table of $pin that is not on one line: $line"
+      }
+      set key [list $pin $related [expr {$type eq "rising_edge" ? "rise" : "fall"}] [string range $table 5 end]]
+      if {![dict exists $shift $key]} {
+        error "[file tail $late]: no early and late arrival at $pin from the [lindex $key 2] of $related for its $table table"
+      }
+      set move [dict get $shift $key]
+      if {$move > 1e-3} {
+        error "[file tail $late]: the earliest arrival at $pin is [format %.3f $move] ps after the latest"
+      }
+      set values [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $move}]}]
+      set line "$head[join $values ,]$tail"
+      set largest [expr {min($largest, $move)}]
+      incr moved
+    }
+    lappend out $line
+  }
+  if {!$moved} {
+    error "[file tail $late] has no clock-to-output table"
+  }
+  set channel [open $early w]
+  puts -nonewline $channel [join $out \n]
+  close $channel
+  return [list tables $moved largest_move_ps [format %.1f $largest]]
 }
 
 # Setup and hold at each data input against each clock, in ps, as the model

@@ -72,19 +72,23 @@ proc model_session {level corner} {
   set netlist [view $level/$level.v]
   set ports [handoff_module_ports $netlist $level]
   own_read_libraries $corner
+  # The late model for the latest arrivals and the early one for the earliest, as the
+  # chip reads them
   set library [view $level/${level}_$corner.lib]
-  read_liberty $library
+  set early [view $level/${level}_${corner}_early.lib]
+  read_liberty -max $library
+  read_liberty -min $early
   set cells [get_lib_cells -quiet */$level]
-  if {[llength $cells] != 1} {
-    error "[file tail $library] holds [llength $cells] cells named $level"
+  if {[llength $cells] != 2} {
+    error "[file tail $library] and [file tail $early] hold [llength $cells] cells named $level, not one each"
   }
-  set cell [get_full_name $cells]
+  set cell [get_full_name [lindex $cells 0]]
 
   # Every port bit of the netlist is a pin of the model, in the same direction
   set wrong 0
   set bits [handoff_port_bits $ports]
   foreach {direction bit} $bits {
-    set pin [get_lib_pins -quiet $cell/$bit]
+    set pin [lindex [get_lib_pins -quiet $cell/$bit] 0]
     if {$pin eq "" || [get_property $pin direction] ne $direction} {
       puts "note: $level port $bit is [expr {$pin eq "" ? "missing" : [get_property $pin direction]}] in [file tail $library]"
       incr wrong
@@ -128,13 +132,8 @@ proc flat_session {level corner} {
     link_design gme_slice
     read_spef $slice_spef
   } else {
-    read_verilog [view gme_top/gme_top.v]
-    read_verilog [view gme_slice/gme_slice.v]
-    link_design gme_top
-    foreach slice [get_cells -filter "ref_name == gme_slice" *] {
-      read_spef -path [get_full_name $slice] $slice_spef
-    }
-    read_spef [view gme_top/gme_top_$corner.spef]
+    handoff_read_flat_top [view gme_top/gme_top.v] [view gme_slice/gme_slice.v] $slice_spef \
+      [view gme_top/gme_top_$corner.spef]
     lassign [own_unannotated [file join $::work annotation_$corner.rpt]] missing partial boundary
     lappend results unannotated $missing partially_annotated $partial
   }
@@ -278,14 +277,21 @@ proc compare_arcs {level corner} {
 # earlier or later than the model says, or an input that needs more setup or hold
 set optimistic {clock_to_output_max low clock_to_output_min high setup_max low hold_max low}
 
+# The late model answers for its late arcs, setup and hold, the early model for its
+# early clock-to-output arcs
+set model_view {clock_to_output_max {} setup_max {} hold_max {} clock_to_output_min _early}
+
 proc check_liberty {level corner} {
-  set name $level/${level}_$corner.lib
+  set late $level/${level}_$corner.lib
+  set early $level/${level}_${corner}_early.lib
   if {[catch {session sta model $level $corner} message]} {
-    result $name fail $message
+    result $late fail $message
+    result $early fail $message
     return
   }
   if {[catch {session sta flat $level $corner} flat]} {
-    result $name fail $flat
+    result $late fail $flat
+    result $early fail $flat
     if {$level eq "gme_top"} {
       result gme_top/gme_top_$corner.spef fail $flat
     }
@@ -295,39 +301,48 @@ proc check_liberty {level corner} {
     check_spef $corner $flat
   }
   lassign [compare_arcs $level $corner] spread only_model only_flat count
-  set faults {}
-  set figures {}
+  set faults [dict create $late {} $early {}]
+  set figures [dict create $late {} $early {}]
   dict for {kind side} $::optimistic {
     if {![dict exists $spread $kind]} {
       continue
     }
+    set name $level/${level}_$corner[dict get $::model_view $kind].lib
     lassign [dict get $spread $kind] low low_key high high_key
     figure liberty_${level}_${corner}_${kind}_model_less_flat_low_ps [format %.2f $low]
     figure liberty_${level}_${corner}_${kind}_model_less_flat_high_ps [format %.2f $high]
-    lappend figures "$kind [format %+.1f $low] to [format %+.1f $high] ps"
+    dict lappend figures $name "$kind [format %+.1f $low] to [format %+.1f $high] ps"
     set optimism [expr {$side eq "low" ? -$low : $high}]
     set pessimism [expr {$side eq "low" ? $high : -$low}]
     if {$optimism > $::arc_tolerance_ps} {
       set key [expr {$side eq "low" ? $low_key : $high_key}]
-      lappend faults "$kind of [lindex $key 2] from [lindex $key 3] is [format %.1f $optimism] ps optimistic against flat timing"
+      dict lappend faults $name "$kind of [lindex $key 2] from [lindex $key 3] is [format %.1f $optimism] ps optimistic against flat timing"
     }
     if {$pessimism > $::arc_pessimism_ps} {
       set key [expr {$side eq "low" ? $high_key : $low_key}]
-      lappend faults "$kind of [lindex $key 2] from [lindex $key 3] is [format %.1f $pessimism] ps pessimistic against flat timing"
+      dict lappend faults $name "$kind of [lindex $key 2] from [lindex $key 3] is [format %.1f $pessimism] ps pessimistic against flat timing"
     }
   }
-  if {[llength $only_model]} {
-    lappend faults "[llength $only_model] model arcs have no flat path, such as [lindex $only_model 0]"
-  }
-  if {[llength $only_flat]} {
-    lappend faults "[llength $only_flat] flat paths have no model arc, such as [lindex $only_flat 0]"
+  foreach {keys text} [list $only_model "model arcs have no flat path" $only_flat "flat paths have no model arc"] {
+    set unmatched {}
+    foreach key $keys {
+      dict lappend unmatched $level/${level}_$corner[dict get $::model_view [join [lrange $key 0 1] _]].lib $key
+    }
+    foreach name [list $late $early] {
+      set these [expr {[dict exists $unmatched $name] ? [dict get $unmatched $name] : {}}]
+      if {[llength $these]} {
+        dict lappend faults $name "[llength $these] $text, such as [lindex $these 0]"
+      }
+    }
   }
   figure liberty_${level}_${corner}_arcs $count
-  set detail "$count arcs against flat timing with extracted parasitics, model less flat: [join $figures {, }]"
-  if {[llength $faults]} {
-    result $name fail "[join $faults {; }] ($detail)"
-  } else {
-    result $name pass $detail
+  foreach name [list $late $early] {
+    set detail "$count arcs against flat timing with extracted parasitics, model less flat: [join [dict get $figures $name] {, }]"
+    if {[llength [dict get $faults $name]]} {
+      result $name fail "[join [dict get $faults $name] {; }] ($detail)"
+    } else {
+      result $name pass $detail
+    }
   }
 }
 

@@ -82,3 +82,10 @@ set file [open $::env(VIEW_DIR)/gme_slice_$view_corner.latency w]
 puts $file [format "%.1f" $latency]
 close $file
 utl::info FLW 960 [format "Mean clock latency of gme_slice at %s: %.1f ps" $view_corner $latency]
+
+# The early model, for the earliest clock-to-output delays (read_liberty -min), last,
+# since it leaves the session without derates
+source [file join [file dirname [info script]] .. .. scripts handoff_lib.tcl]
+set early [handoff_write_early_model $::env(VIEW_DIR)/gme_slice_$view_corner.lib \
+  $::env(VIEW_DIR)/gme_slice_${view_corner}_early.lib gme_slice_${view_corner}_early]
+utl::info FLW 990 "Wrote gme_slice_${view_corner}_early.lib: [dict get $early tables] clock-to-output tables moved, at most [dict get $early largest_move_ps] ps"
