@@ -491,9 +491,12 @@ gives the commit as 85bd5a7.
    * - SDC
      - the top's sign-off constraints of each mode (func, capture, shift)
    * - Slice abstract and timing model
-     - LEF and Liberty (slow, typical, fast) of ``gme_slice``
+     - LEF and Liberty (slow, typical, fast) of ``gme_slice``; since commit e86dcff also an
+       early Liberty model of each corner (see below)
    * - Top abstract and timing model
-     - LEF of ``gme_top``, and Liberty (slow, typical, fast) of its functional mode
+     - LEF of ``gme_top``, and Liberty (slow, typical, fast) of its functional mode; since
+       commit e86dcff also an early Liberty model of each corner, and both written from
+       the flat netlist
    * - Scan timing
      - setup, hold and output change of every scan port against ``test_clk`` at SS and FF
    * - Chain and phase map
@@ -503,15 +506,32 @@ gives the commit as 85bd5a7.
      - the IR report of both workloads (run 82), a summary of it, and a drop map of each
        level, workload and rail
 
-Every view reads back (run 83) except the timing models' early clock-to-output arcs. The
-models carry only the late clock-to-output delay, so their early arcs are optimistic.
-Against flat timing with extracted parasitics the top's model is up to 270.2 ps early at SS,
-194.9 ps at TT and 149.1 ps at FF (``ahb_hresp`` from ``fab_clk``), and the slice's up to
-24.0 ps at SS (``scan_out[3]``). The top's late arcs are up to 26.5 ps pessimistic at SS.
+Every view of the release build reads back (run 83) except the timing models' early
+clock-to-output arcs. Those models carry only the late clock-to-output delay, as
+``write_timing_model`` writes it, so their early arcs are optimistic. Against flat timing with
+extracted parasitics the top's model is up to 270.2 ps early at SS, 194.9 ps at TT and
+149.1 ps at FF (``ahb_hresp`` from ``fab_clk``, whose latest path starts at the fabric reset
+synchronizer and its earliest at the response register), and the slice's up to 24.0 ps at SS
+(``scan_out[3]``). The top's late arcs are up to 26.5 ps pessimistic at SS, because the top's
+model was written through the slice's model, which sees a long top net as a lumped load.
 The SDCs, read with the hand-off netlist, the slice model and the SPEF, give the same worst
-setup and hold as sign-off. Until the early arcs are repaired, the chip should take its hold
-timing at the engine's ports from the netlist with SPEF. The IR files are copied from the IR
-run and not read back.
+setup and hold as sign-off. The IR files are copied from the IR run and not read back.
+
+Since commit e86dcff, after the release, ``make handoff`` also writes an early model of each
+level at each corner, ``gme_slice_<corner>_early.lib`` and ``gme_top_<corner>_early.lib``,
+for the chip to read with ``read_liberty -min`` beside the late model read with
+``read_liberty -max``. The early model is the late one with each clock-to-output table moved
+by the earliest less the latest arrival at its port, for each clock edge and transition,
+taken in the session that wrote the late model and, like the model, without derates. The
+slew, setup, hold and clock tree arcs are the late model's. The top's models are now written
+from the flat netlist, the top linked with its four slices, each with the slice's own
+parasitics, so that the slices' arcs inside them are their netlists'. On the release build's
+databases, by stage (run 86), every model reads back against flat timing at every corner to
+within 0.1 ps: late and early clock-to-output, setup and hold, 1,617 arcs of the slice and
+2,328 of the top. The late models of the slice are the same files as before, byte for byte.
+Run 86 is not a clean ``make signoff``; until one has run with this commit, the release
+build's models are those of run 83, and with them the chip should take its hold timing at
+the engine's ports from the netlist with SPEF.
 
 Open items
 ==========
@@ -557,8 +577,10 @@ full route after the hold ECO had left at -6.7 ps at FF, its RVT twin, and the h
        core port register 81.7 ps from its clock's mean against 50 ps (run 82). Four tree
        designs have missed these limits
    * - Hand-off
-     - the timing models' early clock-to-output arcs, up to 270.2 ps optimistic at SS in the
-       top's model and 24.0 ps in the slice's (see `Hand-off views`_, run 83)
+     - the release build's timing models' early clock-to-output arcs, up to 270.2 ps
+       optimistic at SS in the top's model and 24.0 ps in the slice's (run 83). The early
+       models of commit e86dcff read back to within 0.1 ps by stage on the release build
+       (run 86), not yet in a clean ``make signoff`` (see `Hand-off views`_)
 
 Sign-off of the top (run 81) met setup and hold in every mode at SS, TT and FF (worst setup
 +18.4 ps in functional and capture modes at SS, worst hold +3.7 ps at FF), slew and capacitance, clock slew, DRC, LVS, equivalence

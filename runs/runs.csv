@@ -84,3 +84,4 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,commit
 83,both,hand-off views of runs 78 and 80 (every view read back except the timing models' early arcs),,,,,,,,85bd5a7,22-release-1.0
 84,gme_slice,sign-off --release of run 78 (PASS),+11.9,,+2.2,0,0,3338,26473,85bd5a7,22-release-1.0
 85,gme_top,sign-off --release of run 80 (FAIL: clocks on port skew),+18.4,,+3.7,0,0,5574,36306,85bd5a7,22-release-1.0
+86,both,hand-off views of runs 78 and 80 by stage with the early models (every view read back and passing),,,,,,,,e86dcff,23-early-timing-models

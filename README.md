@@ -28,7 +28,10 @@ release note is *Release 1.0* in doc/.
   insertion (649.4 ps) and the trunk and slice-tree shares; functional insertion at SS is
   598.9 ps against 600 ps. Area, IR at 1.25x, the shift simulation and the clock edges pass.
 - Hand-off (run 83): every view written and read back, except the timing models' early
-  clock-to-output arcs (listed).
+  clock-to-output arcs (listed). Since the release, `make handoff` also writes an early model
+  of each level and corner and the top's models from the flat netlist (e86dcff); by stage on
+  the release build every view reads back, the models to within 0.1 ps of flat timing (run 86,
+  in the run record *Early timing models and the top's models from the flat netlist*).
 
 Sign-off's `--record` left `runs/signoff.csv` byte for byte as committed, so every figure
 that it records repeats run 72 (the swap by stage on the clean run of 2bc6093). Since the
@@ -79,7 +82,7 @@ figure through a RAM is an estimate.
 | Cases from a second review of the plan | closed |
 | First full pass: scan chains, clock trees, routing, GDS, sign-off, RTL freeze | closed |
 | Closure to SIGNOFF PASS at both levels | open. Done: slice outline at 54% and signed off again; top grid from a current budget, IR met from the bumps; M4 bars at the RAM rail vias (DRC passes); clock ports buffered; the tree step timing its own clock wires at their routed figure; lockups on the slice trunk ends through a buffer of their own; chains in tree order; the drain's gate clones driving their flops directly (enable setup met); every sign-off mode repaired on the global routes and again on the routed database; the threshold-voltage swap after the last route; AHB-Lite outputs registered; equiv and rtl pass; the top's size by unit; the release build, a clean `make signoff` of 85bd5a7 (runs 78 to 83: slice SIGNOFF PASS, top SIGNOFF OPEN on port skew alone, setup and hold met at sign-off). Open: port skew at the drain's output registers (65.7 ps, four tree designs); the clock report's skew 139.3 ps and capture insertion 649.4 ps (four tree designs); flat hold -1.6 ps on one path into slice 1, mended by stage with e21f4d5 (runs 75 to 77) but not yet in a clean run |
-| Hand-off views, integration notes and release 1.0 | open. Done: `make handoff` with its views, read-backs and manifest, run in the release build (run 83); `signoff run --release` of both levels on that build (runs 84 and 85: slice SIGNOFF PASS, top SIGNOFF FAIL on port skew); the release note and the integration notes at the release build's figures. Open: the timing models' early clock-to-output arcs; the second clean `make signoff` of 85bd5a7 that shows the release repeats (started, not yet ended) |
+| Hand-off views, integration notes and release 1.0 | open. Done: `make handoff` with its views, read-backs and manifest, run in the release build (run 83); `signoff run --release` of both levels on that build (runs 84 and 85: slice SIGNOFF PASS, top SIGNOFF FAIL on port skew); the release note and the integration notes at the release build's figures. Open: the timing models' early clock-to-output arcs in the release build (mended by stage with e86dcff, run 86, not yet in a clean run); the second clean `make signoff` of 85bd5a7 that shows the release repeats (started, not yet ended) |
 
 ## Using the repository
 
