@@ -15,8 +15,9 @@ The figures come from release 1.0, one ``make -j2 signoff`` from a clean checkou
 built the top to its final database, with one hold ECO on the routed database, a full route
 after it and a threshold-voltage swap after that (run 80), signed the top off (run 81), ran
 the project's own scripts on both routed levels (run 82) and wrote the hand-off views with
-``make handoff`` (run 83). Every timing figure is on extracted parasitics. The block is
-not signed off. What is still open is listed with its figure in `Open items`_.
+``make handoff`` (run 83). A second clean ``make signoff`` of the same commit (runs 87 to 92)
+gave the same figures and the same netlists and models. Every timing figure is on extracted
+parasitics. The block is not signed off. What is still open is listed with its figure in `Open items`_.
 
 Outline
 =======

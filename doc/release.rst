@@ -83,9 +83,22 @@ Open
 * The timing models' early clock-to-output arcs, which carry the late delay and are
   optimistic against flat timing: up to 270.2 ps at SS in the top's model (``ahb_hresp``) and
   24.0 ps in the slice's. The chip should take hold at the engine's ports from the netlist
-  with SPEF.
-* A second ``make signoff`` from a clean checkout of 85bd5a7, which would show that the
-  release repeats, has not yet ended.
+  with SPEF. Commit e86dcff, after the release, adds an early model of each level and corner
+  (read with ``read_liberty -min``) and writes the top's models from the flat netlist; by
+  stage on the release build every model reads back to within 0.1 ps of flat timing
+  (run 86); no clean ``make signoff`` has run with it.
+
+Repeat
+======
+
+A second ``make -j2 signoff`` from a clean checkout of 85bd5a7 (runs 87 to 92, run record
+*Release 1.0 repeated: a second make signoff from a clean checkout of 85bd5a7*) ran with
+sign-off's record check in place of ``--record``. The record check passed at both levels
+(18 and 19 items), the verdicts were the same (slice SIGNOFF PASS, top SIGNOFF OPEN on the same
+port skew of 65.7 ps), every sign-off figure but the RTL simulation's run time and every
+figure of the own scripts was equal, and the hand-off netlists, models, abstract and chain
+map were the same files. The figures of this note are therefore also those of the last
+clean run.
 
 Every figure through a RAM rests on typical-only RAM views, and all power and IR figures on
 estimated RAM power (*Integration*, Power).

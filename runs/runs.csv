@@ -85,3 +85,9 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,commit
 84,gme_slice,sign-off --release of run 78 (PASS),+11.9,,+2.2,0,0,3338,26473,85bd5a7,22-release-1.0
 85,gme_top,sign-off --release of run 80 (FAIL: clocks on port skew),+18.4,,+3.7,0,0,5574,36306,85bd5a7,22-release-1.0
 86,both,hand-off views of runs 78 and 80 by stage with the early models (every view read back and passing),,,,,,,,e86dcff,23-early-timing-models
+87,gme_slice,final (second clean make -j2 signoff of 85bd5a7; equal to run 78),+11.9,0,+2.2,0,0,3338,26473,85bd5a7,24-release-repeat
+88,gme_slice,sign-off of run 87 with the record check (PASS),+11.9,,+2.2,0,0,3338,26473,85bd5a7,24-release-repeat
+89,gme_top,final (second clean run; equal to run 80),+18.4,0,+3.7,0,0,5574,36306,85bd5a7,24-release-repeat
+90,gme_top,sign-off of run 89 with the record check (OPEN: clocks on port skew; record passes),+18.4,,+3.7,0,0,5574,36306,85bd5a7,24-release-repeat
+91,both,own scripts on runs 87 and 89 (equal to run 82: flat timing and the clock report fail),+12.5,,-1.6,,,,,85bd5a7,24-release-repeat
+92,both,hand-off views of runs 87 and 89 (equal to run 83),,,,,,,,85bd5a7,24-release-repeat

@@ -39,8 +39,11 @@ release, main holds the slice pins to 13 ps of hold margin in the threshold-volt
 (e21f4d5): by stage on run 71's database it gave the drain's request flop its RVT twin, and
 flat timing passes hold in every mode at both corners (runs 75 to 77, in the run record *Hold
 margin at the slice pins in the threshold-voltage swap*). No clean `make signoff` has run
-with that change. A second clean `make signoff` of 85bd5a7, to show that the release
-repeats, was started in this session and had not ended when these records landed. The RTL
+with that change in the release. A second clean `make signoff` of 85bd5a7 (runs 87 to 92, in
+the run record *Release 1.0 repeated: a second make signoff from a clean checkout of
+85bd5a7*) repeated the release build: sign-off's record check passed at both levels, every
+sign-off and own-script figure was equal, and the hand-off netlists and models were the same
+files. The RTL
 was frozen at 93e14b6; the one change since, the AHB-Lite wait state, is listed with its
 reason in the specification's RTL freeze section.
 
@@ -48,7 +51,8 @@ reason in the specification's RTL freeze section.
 
 Figures name the run in `runs/runs.csv`. Runs 78 to 83 are the release build, one
 `make -j2 signoff` from a clean checkout of 85bd5a7, timed on extracted parasitics; runs 84
-and 85 are `signoff run --release` on it. RAM timing rests on typical-only views, so every
+and 85 are `signoff run --release` on it. Runs 87 to 92, a second clean `make signoff` of the
+same commit, gave the same figures. RAM timing rests on typical-only views, so every
 figure through a RAM is an estimate.
 
 | target | specification | measured | run, commit |
@@ -82,7 +86,7 @@ figure through a RAM is an estimate.
 | Cases from a second review of the plan | closed |
 | First full pass: scan chains, clock trees, routing, GDS, sign-off, RTL freeze | closed |
 | Closure to SIGNOFF PASS at both levels | open. Done: slice outline at 54% and signed off again; top grid from a current budget, IR met from the bumps; M4 bars at the RAM rail vias (DRC passes); clock ports buffered; the tree step timing its own clock wires at their routed figure; lockups on the slice trunk ends through a buffer of their own; chains in tree order; the drain's gate clones driving their flops directly (enable setup met); every sign-off mode repaired on the global routes and again on the routed database; the threshold-voltage swap after the last route; AHB-Lite outputs registered; equiv and rtl pass; the top's size by unit; the release build, a clean `make signoff` of 85bd5a7 (runs 78 to 83: slice SIGNOFF PASS, top SIGNOFF OPEN on port skew alone, setup and hold met at sign-off). Open: port skew at the drain's output registers (65.7 ps, four tree designs); the clock report's skew 139.3 ps and capture insertion 649.4 ps (four tree designs); flat hold -1.6 ps on one path into slice 1, mended by stage with e21f4d5 (runs 75 to 77) but not yet in a clean run |
-| Hand-off views, integration notes and release 1.0 | open. Done: `make handoff` with its views, read-backs and manifest, run in the release build (run 83); `signoff run --release` of both levels on that build (runs 84 and 85: slice SIGNOFF PASS, top SIGNOFF FAIL on port skew); the release note and the integration notes at the release build's figures. Open: the timing models' early clock-to-output arcs in the release build (mended by stage with e86dcff, run 86, not yet in a clean run); the second clean `make signoff` of 85bd5a7 that shows the release repeats (started, not yet ended) |
+| Hand-off views, integration notes and release 1.0 | closed. `make handoff` with its views, read-backs and manifest, run in the release build (run 83); `signoff run --release` of both levels on that build (runs 84 and 85: slice SIGNOFF PASS, top SIGNOFF FAIL on port skew); the release note and the integration notes at the release build's figures; the second clean `make signoff` of 85bd5a7 repeated them (runs 87 to 92). Still open for a chip team: the release build's timing models carry optimistic early clock-to-output arcs (listed); since e86dcff the hand-off writes early models, which read back to within 0.1 ps by stage (run 86) but have not run in a clean `make signoff` |
 
 ## Using the repository
 
