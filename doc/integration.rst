@@ -561,8 +561,9 @@ full route after the hold ECO had left at -6.7 ps at FF, its RVT twin, and the h
        ``u_drain/read_row[5]`` across the slice pins (run 82). Sign-off, which times the slice
        through its model, gives the same path +9.0 ps at the slice pin (run 81). Commit
        e21f4d5, after the release, holds slice pins to 13 ps in the swap; by stage it gave the
-       request flop its RVT twin and flat timing passed hold in every mode (runs 75 to 77), but
-       no clean ``make signoff`` has run with it
+       request flop its RVT twin and flat timing passed hold in every mode (runs 75 to 77), and
+       in a clean ``make signoff`` of ff5b778 flat timing passes hold in every mode at both
+       corners, worst +2.5 ps in capture at FF (run 97)
    * - Port skew (sign-off)
      - 65.7 ps against 50 ps at 78 of 1,691 ``core_clk`` port registers in functional mode at
        SS, and 65.1 ps at 78 of 1,805 in capture, at the drain's output registers. Their gate

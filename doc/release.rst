@@ -78,8 +78,10 @@ Open
   trunks' spread (four tree designs).
 * Flat timing's hold miss of 1.6 ps into slice 1. Sign-off, which times the slice through its
   timing model, reads that path at +9.0 ps. Commit e21f4d5, after the release, holds slice
-  pins to 13 ps in the threshold-voltage swap and mends the path by stage (runs 75 to 77); no
-  clean ``make signoff`` has run with it.
+  pins to 13 ps in the threshold-voltage swap and mends the path by stage (runs 75 to 77) and
+  in a clean ``make signoff`` of ff5b778, where flat timing passes hold in every mode at both
+  corners, worst +2.5 ps (run 97, record *A clean make signoff of ff5b778: flat timing
+  passes*).
 * The timing models' early clock-to-output arcs, which carry the late delay and are
   optimistic against flat timing: up to 270.2 ps at SS in the top's model (``ahb_hresp``) and
   24.0 ps in the slice's. The chip should take hold at the engine's ports from the netlist

@@ -91,3 +91,8 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,commit
 90,gme_top,sign-off of run 89 with the record check (OPEN: clocks on port skew; record passes),+18.4,,+3.7,0,0,5574,36306,85bd5a7,24-release-repeat
 91,both,own scripts on runs 87 and 89 (equal to run 82: flat timing and the clock report fail),+12.5,,-1.6,,,,,85bd5a7,24-release-repeat
 92,both,hand-off views of runs 87 and 89 (equal to run 83),,,,,,,,85bd5a7,24-release-repeat
+93,gme_slice,final (clean make -j2 signoff of ff5b778; equal to run 78),+11.9,0,+2.2,0,0,3338,26473,ff5b778,25-clean-run-ff5b778
+94,gme_slice,sign-off of run 93 (PASS),+11.9,,+2.2,0,0,3338,26473,ff5b778,25-clean-run-ff5b778
+95,gme_top,final (clean run of ff5b778; ECO and full route; threshold-voltage swap of two flops),+18.4,0,+3.7,0,0,5574,36306,ff5b778,25-clean-run-ff5b778
+96,gme_top,sign-off of run 95 (OPEN: clocks on port skew; slack and routing pass),+18.4,,+3.7,0,0,5574,36306,ff5b778,25-clean-run-ff5b778
+97,both,own scripts on runs 93 and 95 by hand beside the sign-off (flat timing passes; the clock report fails; area; IR; shift simulation; clock edges),+12.5,,+2.5,,,,,ff5b778,25-clean-run-ff5b778

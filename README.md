@@ -38,8 +38,13 @@ that it records repeats run 72 (the swap by stage on the clean run of 2bc6093). 
 release, main holds the slice pins to 13 ps of hold margin in the threshold-voltage swap
 (e21f4d5): by stage on run 71's database it gave the drain's request flop its RVT twin, and
 flat timing passes hold in every mode at both corners (runs 75 to 77, in the run record *Hold
-margin at the slice pins in the threshold-voltage swap*). No clean `make signoff` has run
-with that change in the release. A second clean `make signoff` of 85bd5a7 (runs 87 to 92, in
+margin at the slice pins in the threshold-voltage swap*). A clean `make -j2 signoff` of
+ff5b778, release 1.0 with that change (runs 93 to 97, in the run record *A clean make signoff
+of ff5b778: flat timing passes*), gave the release's figures with two flops swapped instead of
+one: slice SIGNOFF PASS, top SIGNOFF OPEN on the same port skew alone, setup +18.4 ps and hold
++3.7 ps at sign-off, and flat timing passing hold in every mode at both corners (worst +2.5 ps).
+Its own scripts were run by hand beside its sign-off, and the make was stopped after the
+sign-off, so that run has no hand-off. A second clean `make signoff` of 85bd5a7 (runs 87 to 92, in
 the run record *Release 1.0 repeated: a second make signoff from a clean checkout of
 85bd5a7*) repeated the release build: sign-off's record check passed at both levels, every
 sign-off and own-script figure was equal, and the hand-off netlists and models were the same
@@ -59,7 +64,7 @@ figure through a RAM is an estimate.
 |---|---|---|---|
 | clock | 1.0 GHz core, 800 MHz fabric | func setup at SS: slice +11.9 ps; top +18.4 ps (sign-off), +14.5 ps (flat timing) | runs 79, 81, 82; 85bd5a7 |
 | capture and shift modes | closed at both corners | slice met; top setup met in both at sign-off, and in flat timing +12.5 ps in capture and +66.5 ps in shift at SS; hold as below | runs 79, 81, 82 |
-| hold | closed, both corners, every phase boundary | slice +2.2 ps; top +3.7 ps at sign-off over every mode and corner; flat timing -1.6 ps at FF in capture on one path into slice 1 (listed; +2.5 ps by stage with e21f4d5, run 76); lockup chain crossings 1,012.1 ps (FF) | runs 79, 81, 82 |
+| hold | closed, both corners, every phase boundary | slice +2.2 ps; top +3.7 ps at sign-off over every mode and corner; flat timing -1.6 ps at FF in capture on one path into slice 1 in the release; +2.5 ps with e21f4d5 in the clean run of ff5b778 (run 97); lockup chain crossings 1,012.1 ps (FF) | runs 79, 81, 82, 97 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release` SIGNOFF PASS, 29 checks | runs 79, 84; 85bd5a7 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, clocks open on port skew (see `signoff/pending`); with `--release` SIGNOFF FAIL on that item, 29 pass | runs 81, 85; 85bd5a7 |
 | static IR at 1.25x, from the bumps | 3% per rail (slice 0.75%, top 2.25%) | functional peak, both levels 1.34% VDD and 1.37% VSS; shift 1.19% and 1.28%. Sign-off at 1.0x from the bumps: slice 0.25%, top 1.01% | runs 79, 81, 82 |
@@ -85,7 +90,7 @@ figure through a RAM is an estimate.
 | Trial netlist: specification, model, RTL, bench, constraints, both levels placed | closed |
 | Cases from a second review of the plan | closed |
 | First full pass: scan chains, clock trees, routing, GDS, sign-off, RTL freeze | closed |
-| Closure to SIGNOFF PASS at both levels | open. Done: slice outline at 54% and signed off again; top grid from a current budget, IR met from the bumps; M4 bars at the RAM rail vias (DRC passes); clock ports buffered; the tree step timing its own clock wires at their routed figure; lockups on the slice trunk ends through a buffer of their own; chains in tree order; the drain's gate clones driving their flops directly (enable setup met); every sign-off mode repaired on the global routes and again on the routed database; the threshold-voltage swap after the last route; AHB-Lite outputs registered; equiv and rtl pass; the top's size by unit; the release build, a clean `make signoff` of 85bd5a7 (runs 78 to 83: slice SIGNOFF PASS, top SIGNOFF OPEN on port skew alone, setup and hold met at sign-off). Open: port skew at the drain's output registers (65.7 ps, four tree designs); the clock report's skew 139.3 ps and capture insertion 649.4 ps (four tree designs); flat hold -1.6 ps on one path into slice 1, mended by stage with e21f4d5 (runs 75 to 77) but not yet in a clean run |
+| Closure to SIGNOFF PASS at both levels | open. Done: slice outline at 54% and signed off again; top grid from a current budget, IR met from the bumps; M4 bars at the RAM rail vias (DRC passes); clock ports buffered; the tree step timing its own clock wires at their routed figure; lockups on the slice trunk ends through a buffer of their own; chains in tree order; the drain's gate clones driving their flops directly (enable setup met); every sign-off mode repaired on the global routes and again on the routed database; the threshold-voltage swap after the last route; AHB-Lite outputs registered; equiv and rtl pass; the top's size by unit; the release build, a clean `make signoff` of 85bd5a7 (runs 78 to 83: slice SIGNOFF PASS, top SIGNOFF OPEN on port skew alone, setup and hold met at sign-off). Open: port skew at the drain's output registers (65.7 ps, four tree designs); the clock report's skew 139.3 ps and capture insertion 649.4 ps (four tree designs); flat hold, -1.6 ps on one path into slice 1 in the release, passes in the clean run of ff5b778 with e21f4d5 (runs 93 to 97, +2.5 ps), whose make was stopped after sign-off; a clean `make signoff` of a commit with e21f4d5 and e86dcff that ends, which would leave only the listed misses |
 | Hand-off views, integration notes and release 1.0 | closed. `make handoff` with its views, read-backs and manifest, run in the release build (run 83); `signoff run --release` of both levels on that build (runs 84 and 85: slice SIGNOFF PASS, top SIGNOFF FAIL on port skew); the release note and the integration notes at the release build's figures; the second clean `make signoff` of 85bd5a7 repeated them (runs 87 to 92). Still open for a chip team: the release build's timing models carry optimistic early clock-to-output arcs (listed); since e86dcff the hand-off writes early models, which read back to within 0.1 ps by stage (run 86) but have not run in a clean `make signoff` |
 
 ## Using the repository
