@@ -167,6 +167,11 @@ export HOLD_SLACK_MARGIN        = 10
 # of margin one endpoint ended at -5.9 ps (run 53), with 15 ps none (run 57)
 export ECO_HOLD_MARGIN          = 15
 export CTS_HOLD_CELLS           = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*
+# Ahead of the ECO's repairs, delay cells bring each group of port registers to within 2.5%
+# of the period (25 ps) of its clock's mean, on the extracted layout at SS (port_skew.tcl):
+# the tree step's estimates left four of the drain's gate clones 64 to 66 ps early once routed
+# (run 96), against sign-off's 5%
+export ECO_PORT_SKEW_PCT        = 2.5
 export CTS_REPAIR_ARGS          = -max_buffer_percent 40
 
 # Global route repairs setup only under the flow SDC, and then hold and setup in each

@@ -77,6 +77,9 @@ if {[info exists ::env(MODE_TASK)]} {
     set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
   }
 
+  if {[info exists ::env(ECO_PORT_SKEW_PCT)]} {
+    port_skew_once $repaired
+  }
   repair_every_mode $repaired
   if {[file exists $::env(ECO_CHANGES)]} {
     puts "Hold ECO: [string trim [exec cat $::env(ECO_CHANGES)]]"

@@ -5,6 +5,7 @@
 # different clocks.
 
 source [file dirname [info script]]/vt_swap.tcl
+source [file dirname [info script]]/port_skew.tcl
 
 # Sign-off modes and their SDC files, in the order of the sign-off configuration
 proc sign_off_modes {} {
@@ -44,6 +45,19 @@ proc repair_every_mode {database} {
       mode_session repair $mode $corners $database
     }
   }
+}
+
+# Port-register skew (port_skew.tcl), in the main mode at the slow corner, before the repairs,
+# which then see the new clock arrivals. One round: a second one would time the nets that the
+# first cut by placement estimates, which read their loads up to 15 ps early, and pad again
+# where the route would not need it (a second round added a cell to 9 of the 17 groups).
+proc port_skew_once {database} {
+  set mode [lindex [dict keys [sign_off_modes]] 0]
+  set corner [lindex $::env(CORNERS) 0]
+  set ::env(PORT_SKEW_ADDED) [file rootname $database].portskew
+  file delete -force $::env(PORT_SKEW_ADDED)
+  mode_session portskew $mode [list $corner] $database
+  puts "Port skew: [string trim [exec cat $::env(PORT_SKEW_ADDED)]] delay cells"
 }
 
 # The hold misses that a route left, in every mode, by threshold-voltage twins (vt_swap.tcl).
@@ -155,6 +169,15 @@ proc mode_session_main {} {
 
   if {$::env(MODE_TASK) eq "vtswap"} {
     vt_swap_hold $block $mode
+    return
+  }
+
+  if {$::env(MODE_TASK) eq "portskew"} {
+    set added [port_skew_pad $block [lindex $::env(CORNERS) 0]]
+    set file [open $::env(PORT_SKEW_ADDED) w]
+    puts $file $added
+    close $file
+    if {$added} { write_db $::env(MODE_DATABASE) }
     return
   }
 
