@@ -116,6 +116,22 @@ proc report_hold_share {block} {
 }
 
 # One mode's session
+# Detailed placement that moves only the cells named in movable (a dict by name), with every
+# other placed cell locked for its time
+proc legalize_among_locked {block movable} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 proc mode_session_main {} {
   source $::env(SCRIPTS_DIR)/util.tcl
   source $::env(PLATFORM_TCL)
@@ -265,17 +281,7 @@ proc mode_session_main {} {
   }
 
   if {$::env(MODE_STEP) eq "eco"} {
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
+    legalize_among_locked $block $changed
 
     # Nets whose pins were added, moved or resized lose their wires and are routed again
     set touched [dict create]

@@ -132,23 +132,13 @@ proc port_skew_pad {block corner} {
     $corner [dict size $groups] $worst_early $worst_late $added $drivers $share]
   if {!$added} { return 0 }
 
-  # Only this round's cells move; the nets that they cut lose their wires for the route session
+  # Only the new cells move (legalize_among_locked, mode_repair.tcl); the nets that they cut lose their wires for the route session
   remove_fillers
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  set locked {}
   set fresh [dict create]
-  foreach inst $new { dict set fresh [$inst getName] 1 }
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $fresh [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  foreach inst $new { dict set fresh [$inst getName] $inst }
+  legalize_among_locked $block $fresh
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
