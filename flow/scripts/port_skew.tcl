@@ -9,7 +9,8 @@
 # group that arrives more than ECO_PORT_SKEW_PCT of the period before its clock's mean gets delay cells ahead
 # of its driver's clock pin, as many as the tree step's least gain of a cell and its routed
 # share (CLOCK_PAD_MIN_GAIN_PS, CLOCK_PAD_ROUTED_PS) make up, but never so many that the
-# group's latest register passes the mean by the same tolerance. Cells are only added: a group
+# group's latest register passes the mean by the same tolerance, or that the paths which the
+# driver's registers launch keep less than ECO_PORT_SKEW_SETUP_MARGIN_PS of setup slack. Cells are only added: a group
 # that arrives late is reported and left as it is.
 
 source [file dirname [info script]]/clock_balance.tcl
@@ -41,25 +42,28 @@ proc clock_input_of {inst} {
   return [lindex $inputs 0]
 }
 
-# {{driver clock} {mean period sinks}}: the port registers of every clock, by the instance
-# that drives their clock pins, with their arrivals and the clock's mean, in ps, at one corner,
-# and the clock's period in the session's unit
+# {{driver clock} {mean period sinks clock_pins}}: the port registers of every clock, by the
+# instance that drives their clock pins, with their arrivals and the clock's mean, in ps, at one
+# corner, the clock's period in the session's unit, and the clock pins of every register that
+# the driver clocks
 proc port_skew_groups {corner} {
   set block [ord::get_db_block]
   set registers [port_register_instances]
   set means_of [dict create]
   set periods_of [dict create]
   set sinks_of [dict create]
+  set clock_pins_of [dict create]
   foreach clock [all_clocks] {
     lassign [::clock_arrival::measure $clock] name pins means
     if {![dict exists $means $corner]} { continue }
     set mean [expr {[dict get $means $corner] * 1e12}]
     dict for {pin corners} $pins {
       set iterm [sta::sta_to_db_pin $pin]
-      if {![dict exists $registers [[$iterm getInst] getName]]} { continue }
-      set net [$iterm getNet]
-      set driver [[driver_of $net] getInst]
+      set driver [[driver_of [$iterm getNet]] getInst]
       set key [list [$driver getName] $name]
+      # Every register on the driver's net, since a cell ahead of it delays them all
+      dict lappend clock_pins_of $key $pin
+      if {![dict exists $registers [[$iterm getInst] getName]]} { continue }
       dict set means_of $key $mean
       dict set periods_of $key [expr {[get_property $clock period] * 1.0}]
       dict lappend sinks_of $key [expr {[dict get $corners $corner] * 1e12}]
@@ -67,9 +71,19 @@ proc port_skew_groups {corner} {
   }
   set groups [dict create]
   dict for {key sinks} $sinks_of {
-    dict set groups $key [dict create mean [dict get $means_of $key] period [dict get $periods_of $key] sinks $sinks]
+    dict set groups $key [dict create mean [dict get $means_of $key] period [dict get $periods_of $key] sinks $sinks \
+                           clock_pins [dict get $clock_pins_of $key]]
   }
   return $groups
+}
+
+# Worst setup slack, in ps, of the paths that some registers launch, given by their clock pins
+proc launch_slack_ps {pins} {
+  set worst 1e9
+  foreach path_end [find_timing_paths -from $pins -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+  }
+  return $worst
 }
 
 # One round: delay cells ahead of each early group's driver. Returns the cells added.
@@ -81,6 +95,7 @@ proc port_skew_pad {block corner} {
   set unit [expr {[expr {[info exists ::env(CLOCK_PAD_MIN_GAIN_PS)] ? $::env(CLOCK_PAD_MIN_GAIN_PS) : 10.0}] \
                   + [pad_routed_ps]}]
   set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  set setup_margin [expr {[info exists ::env(ECO_PORT_SKEW_SETUP_MARGIN_PS)] ? $::env(ECO_PORT_SKEW_SETUP_MARGIN_PS) : 20.0}]
   set groups [port_skew_groups $corner]
   set added 0
   set drivers 0
@@ -108,6 +123,17 @@ proc port_skew_pad {block corner} {
     # The latest register of the group may not pass the mean by more than the tolerance
     set cells [expr {min($cells, max(1, int(($mean + $tolerance - $latest) / $unit)))}]
     set driver [$block findInst $driver_name]
+    # The paths that the group's registers launch keep ECO_PORT_SKEW_SETUP_MARGIN_PS of setup
+    # slack, since the route that follows moves them: one cell ahead of a tap of the issue
+    # stage's flops took a path from its tag buffer to grad_tready from about +17 to -3.4 ps
+    set slack [launch_slack_ps [dict get $group clock_pins]]
+    set fit [expr {int(floor(($slack - $setup_margin) / $unit))}]
+    if {$fit < $cells} {
+      utl::info FLW 989 [format "Port skew: %d %s port registers behind %s at %.1f ps, mean %.1f ps: %d of %d delay cells, since the paths they launch have %.1f ps of setup slack" \
+        [llength $sinks] $clock $driver_name $earliest $mean [expr {max($fit, 0)}] $cells $slack]
+      set cells $fit
+    }
+    if {$cells < 1} { continue }
     set input [clock_input_of $driver]
     set net [$input getNet]
     dict set touched [$net getName] $net
