@@ -530,9 +530,11 @@ parasitics, so that the slices' arcs inside them are their netlists'. On the rel
 databases, by stage (run 86), every model reads back against flat timing at every corner to
 within 0.1 ps: late and early clock-to-output, setup and hold, 1,617 arcs of the slice and
 2,328 of the top. The late models of the slice are the same files as before, byte for byte.
-Run 86 is not a clean ``make signoff``; until one has run with this commit, the release
-build's models are those of run 83, and with them the chip should take its hold timing at
-the engine's ports from the netlist with SPEF.
+Run 86 is not a clean ``make signoff``. The clean ``make signoff`` of 444129e, which holds
+e86dcff, wrote and read back the same kinds of view, each model again within 0.1 ps of flat
+timing (run 103), so a hand-off from that commit carries early models that the chip can read.
+The release build's own models remain those of run 83, and with them the chip should take its
+hold timing at the engine's ports from the netlist with SPEF.
 
 Open items
 ==========
@@ -582,7 +584,7 @@ full route after the hold ECO had left at -6.7 ps at FF, its RVT twin, and the h
      - the release build's timing models' early clock-to-output arcs, up to 270.2 ps
        optimistic at SS in the top's model and 24.0 ps in the slice's (run 83). The early
        models of commit e86dcff read back to within 0.1 ps by stage on the release build
-       (run 86), not yet in a clean ``make signoff`` (see `Hand-off views`_)
+       (run 86) and in the clean ``make signoff`` of 444129e (run 103; see `Hand-off views`_)
 
 Sign-off of the top (run 81) met setup and hold in every mode at SS, TT and FF (worst setup
 +18.4 ps in functional and capture modes at SS, worst hold +3.7 ps at FF), slew and capacitance, clock slew, DRC, LVS, equivalence

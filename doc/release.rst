@@ -88,7 +88,8 @@ Open
   with SPEF. Commit e86dcff, after the release, adds an early model of each level and corner
   (read with ``read_liberty -min``) and writes the top's models from the flat netlist; by
   stage on the release build every model reads back to within 0.1 ps of flat timing
-  (run 86); no clean ``make signoff`` has run with it.
+  (run 86), and so it did in the clean ``make signoff`` of 444129e, a commit after the
+  release (run 103).
 
 Repeat
 ======

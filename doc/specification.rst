@@ -943,6 +943,27 @@ ahead of the gate, where they move the enable's deadline later. With two levels 
 builder's tree below each ICGx1 clone (run 46) the clone's clock came about 165 ps ahead of
 its flops' and ``drain_tready`` missed a clone's enable by 34.7 ps.
 
+The delay cells ahead of the taps and gates are set from placement estimates, and those read
+the far taps late: the four output gates on taps 8 and 9 estimated 558 to 603 ps against a
+target of 534 ps, got no delay cell, and routed at 435 to 443 ps against a mean of 500.3 ps,
+which leaves their 78 flops up to 65.7 ps from the mean against the 50 ps of the port-register
+bar (runs 96 and 101). Four tree designs, each judged at the tree step, missed that bar. The
+hold ECO on the routed database therefore starts with the port registers
+(``flow/scripts/port_skew.tcl``): it times the extracted layout in the main mode at SS, groups
+the registers on port paths by the cell that drives their clock pins, and puts BUFx2 delay
+cells ahead of the driver of each group that arrives more than 2.5% of the period (25 ps)
+before its clock's mean, at 20 ps a cell, without taking the group's latest register past the
+mean by as much, and without leaving less than 20 ps of setup slack on any path that the
+driver's registers launch, since the cells delay every register on the driver's net and the
+route that follows moves setup. The ECO's repairs then see the new arrivals. A first version
+without the setup bound put 21 cells ahead of 17 drivers on the routed database of the clean
+run of 444129e; once routed, the worst group stood 31.8 ps early by OpenROAD's extraction,
+and sign-off passed the port skew in every mode at every corner (31.8 ps in func at SS, 40.4 ps
+at worst; run 105), but one cell ahead of a tap of the issue stage's flops took the path from
+its tag buffer to ``grad_tready``, the top's worst setup path, from +18.4 to -3.4 ps at SS
+(runs 104 and 105). The setup bound leaves that tap alone (18.4 ps of launch slack); it has
+not been routed yet.
+
 The 24 lockup latches between the slices take the sending slice's clock at the end of its
 trunk, and not a tap of the top, through one BUFx4 of their own at the centre of the eight
 latches of each channel. Hung on the trunk's end net itself (run 46), they stood 60 to 160 um

@@ -96,3 +96,12 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,commit
 95,gme_top,final (clean run of ff5b778; ECO and full route; threshold-voltage swap of two flops),+18.4,0,+3.7,0,0,5574,36306,ff5b778,25-clean-run-ff5b778
 96,gme_top,sign-off of run 95 (OPEN: clocks on port skew; slack and routing pass),+18.4,,+3.7,0,0,5574,36306,ff5b778,25-clean-run-ff5b778
 97,both,own scripts on runs 93 and 95 by hand beside the sign-off (flat timing passes; the clock report fails; area; IR; shift simulation; clock edges),+12.5,,+2.5,,,,,ff5b778,25-clean-run-ff5b778
+98,gme_slice,final (clean make -j2 signoff of 444129e that ends; equal to run 93),+11.9,0,+2.2,0,0,3338,26473,444129e,26-clean-run-444129e
+99,gme_slice,sign-off of run 98 (PASS),+11.9,,+2.2,0,0,3338,26473,444129e,26-clean-run-444129e
+100,gme_top,final (clean run of 444129e; ECO and full route; threshold-voltage swap of two flops; equal to run 95),+18.4,0,+3.7,0,0,5574,36306,444129e,26-clean-run-444129e
+101,gme_top,sign-off of run 100 (OPEN: clocks on port skew; slack and routing pass),+18.4,,+3.7,0,0,5574,36306,444129e,26-clean-run-444129e
+102,both,own scripts on runs 98 and 100 in the make (flat timing passes; the clock report fails on its listed limits; area; IR; shift simulation; clock edges),+12.5,,+2.5,,,,,444129e,26-clean-run-444129e
+103,both,hand-off views of runs 98 and 100 in the make (every view read back; early models within 0.1 ps),,,,,,,,444129e,26-clean-run-444129e
+104,gme_top,final by stage: port-skew ECO of 7e7fed7 (21 delay cells ahead of 17 drivers) on run 100's first routed database; ECO repairs; full route; swap of six flops,-3.4,-3.4,+3.9,,0,,,7e7fed7,27-port-skew-eco
+105,gme_top,sign-off --only slack clocks electrical of run 104 (port skew passes: 31.8 ps func SS; slack fails: setup -3.4 ps at grad_tready),-3.4,,+3.9,,,,,7e7fed7,27-port-skew-eco
+106,both,flat timing on runs 98 and 104 (setup -3.4 ps at grad_tready; hold +0.9 ps capture FF),-3.4,,+0.9,,,,,7e7fed7,27-port-skew-eco

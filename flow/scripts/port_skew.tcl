@@ -125,7 +125,7 @@ proc port_skew_pad {block corner} {
     set driver [$block findInst $driver_name]
     # The paths that the group's registers launch keep ECO_PORT_SKEW_SETUP_MARGIN_PS of setup
     # slack, since the route that follows moves them: one cell ahead of a tap of the issue
-    # stage's flops took a path from its tag buffer to grad_tready from about +17 to -3.4 ps
+    # stage's flops took a path from its tag buffer to grad_tready from +18.4 to -3.4 ps
     set slack [launch_slack_ps [dict get $group clock_pins]]
     set fit [expr {int(floor(($slack - $setup_margin) / $unit))}]
     if {$fit < $cells} {
