@@ -123,7 +123,23 @@ hold buffers (flow's count)                8.51%          8.54%
 Flat timing on run 104 (run 106, ``make -f scripts/own.mk own-flat-timing`` into a folder of its
 own) reads the same path at -3.4 ps in func and capture at SS, and hold +0.9 ps in capture at
 FF at ``u_slice2/u_drain/read_row[3]`` (+2.5 ps in run 102); it fails on the setup path alone.
-The clock report and the area report on run 104 had not ended when this record was written.
+The clock report and the area report ran on run 104 as well, into the same folder. The area
+report passes as in run 102. The clock report fails, as in run 102, and moves three ways:
+
+========================================= ============== ==============
+clock report figure, at SS                 run 102        run 106
+========================================= ============== ==============
+func insertion (limit 600 ps)              598.9 ps       601.4 ps
+func core skew (limit 100 ps)              139.3 ps       149.3 ps
+capture insertion (limit 600 ps)           649.4 ps       651.2 ps
+core port register from the mean (50 ps)   81.7 ps        48.9 ps
+same in capture                            81.4 ps        52.8 ps
+========================================= ============== ==============
+
+So the functional insertion, met in the clean runs 67, 82, 97 and 102, missed by 1.4 ps here, and the
+skew grew by 10 ps. The padded groups were all before the mean and stayed there, so the latest
+flop did not move by their cells; the ECO's full route re-routes every clock net, and which of
+the two moved the latest and the earliest flop has not been read yet.
 
 The second fix (eb0df00)
 ------------------------
@@ -145,5 +161,7 @@ Open
 
 * The port skew stays listed, since the last clean run (run 101) misses it, until a clean
   ``make signoff`` with eb0df00 decides it; by stage, the first version passed it (run 105).
+* The clock report's functional insertion, 601.4 ps against 600 ps, and its skew, 149.3 ps,
+  on run 104: the cause is not read yet.
 * Flat hold in capture at FF came 1.6 ps closer to its bar at a slice pin (+0.9 ps); the
   second version pads fewer drivers, so the next clean run decides this too.

@@ -104,4 +104,4 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,commit
 103,both,hand-off views of runs 98 and 100 in the make (every view read back; early models within 0.1 ps),,,,,,,,444129e,26-clean-run-444129e
 104,gme_top,final by stage: port-skew ECO of 7e7fed7 (21 delay cells ahead of 17 drivers) on run 100's first routed database; ECO repairs; full route; swap of six flops,-3.4,-3.4,+3.9,,0,,,7e7fed7,27-port-skew-eco
 105,gme_top,sign-off --only slack clocks electrical of run 104 (port skew passes: 31.8 ps func SS; slack fails: setup -3.4 ps at grad_tready),-3.4,,+3.9,,,,,7e7fed7,27-port-skew-eco
-106,both,flat timing on runs 98 and 104 (setup -3.4 ps at grad_tready; hold +0.9 ps capture FF),-3.4,,+0.9,,,,,7e7fed7,27-port-skew-eco
+106,both,flat timing clock report and area report on runs 98 and 104 (setup -3.4 ps at grad_tready; hold +0.9 ps capture FF; func insertion 601.4 ps; skew 149.3 ps),-3.4,,+0.9,,,,,7e7fed7,27-port-skew-eco
