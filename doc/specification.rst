@@ -962,7 +962,8 @@ and sign-off passed the port skew in every mode at every corner (31.8 ps in func
 at worst; run 105), but one cell ahead of a tap of the issue stage's flops took the path from
 its tag buffer to ``grad_tready``, the top's worst setup path, from +18.4 to -3.4 ps at SS
 (runs 104 and 105), and the clock report read the functional insertion at 601.4 ps and the
-skew at 149.3 ps (598.9 and 139.3 ps before; run 106), for a cause not yet read. The setup
+skew at 149.3 ps (598.9 and 139.3 ps before; run 106), as the full route moved the trunk to
+slice 1 by 1.7 ps and the drain's column entries by 10 ps. The setup
 bound leaves that tap alone (18.4 ps of launch slack); it has not been routed yet.
 
 The 24 lockup latches between the slices take the sending slice's clock at the end of its

@@ -136,10 +136,15 @@ core port register from the mean (50 ps)   81.7 ps        48.9 ps
 same in capture                            81.4 ps        52.8 ps
 ========================================= ============== ==============
 
-So the functional insertion, met in the clean runs 67, 82, 97 and 102, missed by 1.4 ps here, and the
-skew grew by 10 ps. The padded groups were all before the mean and stayed there, so the latest
-flop did not move by their cells; the ECO's full route re-routes every clock net, and which of
-the two moved the latest and the earliest flop has not been read yet.
+So the functional insertion, met in the clean runs 67, 82, 97 and 102 with 1.1 ps to spare,
+missed by 1.4 ps here, and the skew grew by 10 ps. The padded groups were all before the mean
+and stayed there. The latest flop is a slice's, behind the trunk to slice 1, which went from
+336.7 to 338.4 ps, with its slice tree from 262.2 to 263.0 ps; the ECO's full route re-routes
+every clock net, the trunks' last wires at the slice pins too. Sign-off's arrivals at the top's
+own registers (func at SS) moved by -12 to +2 ps apart from the padded groups (+14 to +34 ps),
+and the latest of them went from 536.1 to 534.7 ps; the drain's column entries moved 10 ps
+earlier, which widens the skew. So these moves read as the route's, not the cells', but no run
+has routed the same database twice to show it.
 
 The second fix (eb0df00)
 ------------------------
@@ -162,6 +167,7 @@ Open
 * The port skew stays listed, since the last clean run (run 101) misses it, until a clean
   ``make signoff`` with eb0df00 decides it; by stage, the first version passed it (run 105).
 * The clock report's functional insertion, 601.4 ps against 600 ps, and its skew, 149.3 ps,
-  on run 104: the cause is not read yet.
+  on run 104: the trunk to slice 1 and the drain's column entries moved with the full route;
+  1.1 ps of margin on the insertion does not survive a re-route.
 * Flat hold in capture at FF came 1.6 ps closer to its bar at a slice pin (+0.9 ps); the
   second version pads fewer drivers, so the next clean run decides this too.
