@@ -42,7 +42,8 @@ its own step's clock report alone. Since that run, main adds a port-skew ECO to 
 routed hold ECO (7e7fed7, eb0df00): delay cells ahead of each early group of port registers,
 timed on the extracted layout. Its first version, by stage on this run's routed top, passed
 sign-off's port skew in every mode and corner (31.8 ps in func at SS, 40.4 ps at worst) but
-cost the top's worst setup path 21.8 ps (-3.4 ps at SS, so slack failed); the second bounds the
+cost the top's worst setup path 21.8 ps (-3.4 ps at SS, so slack failed), and after its full
+route the clock report's functional insertion read 601.4 ps; the second bounds the
 cells by the setup slack of the paths that they delay and has not been routed (runs 104 to
 106, in the run record
 *Port-register skew by ECO on the routed database*). No clean `make signoff` has run with it.
