@@ -17,8 +17,8 @@ clean run, one `make -j2 signoff` from a clean checkout of 444129e that ran to i
 (runs 98 to 103, in the run record *A clean make signoff of 444129e that ends: only the listed
 misses*). Commit 444129e is release 1.0 with the 13 ps hold margin at the slice pins in the
 threshold-voltage swap (e21f4d5) and the early timing models (e86dcff); its flow is the
-release's otherwise, and its sign-off figures are the release build's but the RTL
-simulation's run time.
+release's otherwise. Its sign-off figures are those of the clean run of ff5b778 (run 96) but
+the RTL simulation's run time, and the release build's but for power in the sixth digit.
 
 - gme_slice: **SIGNOFF PASS**, 28 checks (run 99). Die 11,413 um2, 53.71% utilization, setup
   +11.9 ps, hold +2.2 ps. With `--release` on the release build, SIGNOFF PASS, 29 checks (run
