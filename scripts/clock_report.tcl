@@ -40,7 +40,7 @@ proc latency {pin offset} {
   list [expr {[get_property $pin arrival_max_rise] - $offset}] [expr {[get_property $pin arrival_min_rise] - $offset}]
 }
 
-# The controller's own flops ahead of the root muxes: those that the core clock's port
+# The controller's own flops ahead of the root cells: those that the core clock's port
 # buffer drives directly
 proc controller_flops {} {
   set found {}
@@ -56,8 +56,8 @@ proc controller_flops {} {
   return $found
 }
 
-# Insertion and skew of core_clk over every flop of both levels behind the root muxes, and
-# the split at the slice pins. The controller's own flops ahead of the muxes (the capture
+# Insertion and skew of core_clk over every flop of both levels behind the root cells, and
+# the split at the slice pins. The controller's own flops ahead of the root cells (the capture
 # handshake and the mode synchronizers) are a group of their own.
 proc core_clock {mode corner slices} {
   set late {}
@@ -65,6 +65,7 @@ proc core_clock {mode corner slices} {
   set controller {}
   set lockups {}
   set by_slice {}
+  set by_group {}
   set ahead [controller_flops]
   set table [open [file join $::work core_${mode}_$corner.tsv] w]
   puts $table "clock_pin\tlate_ps\tearly_ps\tgroup"
@@ -90,6 +91,7 @@ proc core_clock {mode corner slices} {
     lappend late $max
     lappend early $min
     puts $table [format "%s\t%.1f\t%.1f\troots" $name $max $min]
+    dict lappend by_group [lindex [split $name /] 0] $max
     foreach slice $slices {
       if {[string first $slice/ $name] == 0} {
         dict lappend by_slice $slice $max
@@ -100,6 +102,20 @@ proc core_clock {mode corner slices} {
   if {![llength $late]} {
     error "$mode: no flop is clocked by core_clk"
   }
+
+  # Late arrival by the instance that holds each sink, with the controller's own flops and the
+  # lockups as groups of their own: what sets the insertion and what sets the skew
+  set table [open [file join $::work core_${mode}_${corner}_groups.tsv] w]
+  puts $table "group\tsinks\tearliest_ps\tmean_ps\tlatest_ps"
+  dict set by_group controller $controller
+  dict set by_group lockups $lockups
+  foreach group [lsort [dict keys $by_group]] {
+    set times [dict get $by_group $group]
+    if {![llength $times]} { continue }
+    puts $table [format "%s\t%d\t%.1f\t%.1f\t%.1f" $group [llength $times] [tcl::mathfunc::min {*}$times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+  }
+  close $table
   set prefix ${mode}_${corner}
   set insertion [tcl::mathfunc::max {*}$late]
   set skew [expr {$insertion - [tcl::mathfunc::min {*}$late]}]

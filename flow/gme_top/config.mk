@@ -127,6 +127,11 @@ export CLOCK_OWN_WIRE_RC        = 0.0213 0.133
 # cells stand at the root and routed within 0.5 ps of their estimate.
 export CLOCK_TRUNK_WIRE_RC      = 0.0102 0.085
 export CLOCK_TRUNK_PAD_ROUTED_PS = 0
+# The top's spines and chains take the same rule and figure (top_taps.tcl). Every flop aims at
+# the slices' flops, or at 50 ps before the top's latest branch as built if that is later
+# (top_trunks.tcl): the latest sink then stands about 15 ps after that branch's mean, and the
+# earliest about 15 ps before the target, which leaves 20 ps of the 100 ps skew.
+export CLOCK_TARGET_BELOW_LATEST_PS = 50
 # Lockup latches between slices hang on the sending slice's trunk end (clock_prepare.tcl)
 export CTS_LOCKUP_MASTERS       = DLLx*_ASAP7_75t_*
 export CLOCK_LOCKUP_BUFFER      = BUFx4_ASAP7_75t_L
@@ -150,7 +155,9 @@ export CTS_CASE_ANALYSIS        = test_mode 0
 export CLOCK_TAPS_TCL           = $(FLOW_SCRIPTS)/top_taps.tcl
 export CLOCK_TAP_ROOTS          = clk_core core_clk clk_fab fab_clk clk_slice* core_clk
 export CLOCK_TAP_BUFFER         = BUFx12f_ASAP7_75t_L
-export CLOCK_PORT_BUFFERS       = core_clk test_clk
+export CLOCK_PORT_BUFFERS       = core_clk test_clk fab_clk
+# The controller's root cells and the gates ahead of them at the low threshold (top_taps.tcl)
+export CLOCK_ROOT_TWIN          = _75t_R _75t_L
 export CLOCK_GATE_MASTERS       = ICGx*_ASAP7_75t_*
 export CLOCK_REGION_UM          = 48
 export CLOCK_REGION_ROWS        = 60 120
@@ -161,7 +168,10 @@ export CLOCK_NORTH_SPINE_UM     = 160
 # Run 46: each clone still drove its flops through two levels of the builder's tree (about
 # 165 ps), so that its clock came about 200 ps ahead of its flops' mean and drain_tready
 # missed its ENA by 34.7 ps. Each clone now drives its 24 flops directly at x5.
-export CLOCK_GATE_SPLIT         = u_drain/u_gate_out/u_cell
+# The drain's column gates drive its entry registers in the east, the top's latest branches:
+# behind them the builder's two or three levels put them 60 to 80 ps after the top's other
+# taps at the tree step of run 115 (590 to 611 ps in regions 8 to 10), so they are split too.
+export CLOCK_GATE_SPLIT         = u_drain/u_gate_out/u_cell u_drain/u_column_*/u_gate_*/u_cell
 export CLOCK_GATE_SPLIT_SINKS   = 24
 export CLOCK_GATE_SPLIT_MASTER  = ICGx5_ASAP7_75t_L
 

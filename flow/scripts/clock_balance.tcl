@@ -55,6 +55,28 @@ proc trunk_clock_net {net} {
   return $net
 }
 
+# Double width and spacing on every routing layer, for the long clock wires: the slice trunks,
+# and the top's spines and chains. Made once, and found again by the next hook.
+proc trunk_rule {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule trunk_2w2s]
+  if {$rule ne "NULL" && $rule ne ""} { return $rule }
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set widths {}
+  set spacings {}
+  set lowest [[$tech findLayer [expr {[info exists ::env(MIN_ROUTING_LAYER)] ? $::env(MIN_ROUTING_LAYER) : "M2"}]] getRoutingLevel]
+  set highest [[$tech findLayer [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : "M7"}]] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < $lowest || $level > $highest} { continue }
+    lappend widths [$layer getName] [expr {2.0 * [$layer getWidth] / $dbu}]
+    lappend spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / $dbu}]
+  }
+  create_ndr -name trunk_2w2s -width $widths -spacing $spacings
+  return [$block findNonDefaultRule trunk_2w2s]
+}
+
 # Reduced models of some nets, estimated at one wire figure, in every scene
 proc clock_net_models {names resistance capacitance} {
   set_wire_rc -clock -resistance $resistance -capacitance $capacitance
@@ -329,7 +351,10 @@ proc balance_taps {taps target} {
   set serials $counts
   set floor [expr {[info exists ::env(CLOCK_PAD_MIN_GAIN_PS)] ? $::env(CLOCK_PAD_MIN_GAIN_PS) : 10.0}]
   set units [lmap tap $taps {expr $floor}]
-  for {set round 0} {$round < 6} {incr round} {
+  # The first cell ahead of a tap stands at its spine node and takes over the wire to the
+  # tap, so each round also speeds up the other taps on that node: the rounds go on until none
+  # changes, or twelve (run 113's tree step stopped after six with a tap 36 ps under target)
+  for {set round 0} {$round < 12} {incr round} {
     set before $now
     set added [lmap tap $taps {expr 0}]
     for {set index 0} {$index < [llength $taps]} {incr index} {
@@ -387,8 +412,14 @@ proc balance_taps {taps target} {
       }
     }
   }
+  set misses 0
   foreach tap $taps first $start last $now count $counts {
+    set routed [expr {$last + [pad_routed_ps] * $count}]
     utl::info FLW 967 [format "%s: %d delay cells, %.1f ps to %.1f ps, %.1f ps once routed (target %.1f ps)" \
-      [lindex $tap 0] $count $first $last [expr {$last + [pad_routed_ps] * $count}] $target]
+      [lindex $tap 0] $count $first $last $routed $target]
+    if {abs($routed - $target) > $::env(CLOCK_TOLERANCE_PS)} { incr misses }
+  }
+  if {$misses} {
+    utl::warn FLW 976 "$misses of [llength $taps] taps end more than $::env(CLOCK_TOLERANCE_PS) ps from the target."
   }
 }

@@ -77,8 +77,8 @@ if {[info exists ::env(CTS_LOCKUP_MASTERS)] && [info exists ::env(CTS_TRUNK_MAST
 }
 
 # At the top the tree is built for the functional clock paths alone. With test_mode free,
-# the builder balances each root against the capture path through the controller's gate,
-# OR and mux, and delays every functional branch to match it.
+# the builder balances each root against the shift phase's path from the divider through
+# the root cell, and delays every functional branch to match it.
 if {[info exists ::env(CTS_CASE_ANALYSIS)]} {
   foreach {port value} $::env(CTS_CASE_ANALYSIS) {
     set_case_analysis $value [get_ports $port]

@@ -48,10 +48,18 @@ proc region_of {x y} {
 set ::tap_region_width $region_width
 set ::tap_region_rows $region_rows
 
-proc place_buffer {master name input x y} {
+# A spine or chain buffer's net runs on the trunks' rule and takes their wire figure, since
+# these are long two- or few-pin wires too: on minimum width the south spine and the chains
+# off its east end read 21 to 41 ps earlier once routed than at the tree step's own-net
+# figure (run 113), which left the lone flops at the east end 50 to 100 ps ahead of their group.
+proc place_buffer {master name input x y {trunk 0}} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
   set output [own_clock_net [odb::dbNet_create $block ${name}_net]]
+  if {$trunk} {
+    trunk_clock_net $output
+    $output setNonDefaultRule [trunk_rule]
+  }
   $output setSigType CLOCK
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} { $iterm connect $input }
@@ -84,7 +92,7 @@ proc gate_output_of {inst} {
   }
 }
 
-# Port buffers. The clock ports drive the root muxes and a few controller flops, and the
+# Port buffers. The clock ports drive the controller's gates and a few of its flops, and the
 # placement repair leaves clock ports alone, so each gets one buffer at its pin.
 foreach port $::env(CLOCK_PORT_BUFFERS) {
   set net [[$block findBTerm $port] getNet]
@@ -199,21 +207,36 @@ foreach {root clock} $tap_roots {
     dict lappend groups "[region_of $x $y]_$kind" $iterm
   }
 
-  # The root's mux at the strongest drive of its footprint
-  foreach iterm [$root getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set mux [$iterm getInst]
-      set stronger [$db findMaster [string map {x1_ x2_} [[$mux getMaster] getName]]]
-      if {$stronger ne "NULL" && $stronger ne "" && [[$mux getMaster] getName] ne [$stronger getName]} {
-        $mux swapMaster $stronger
+  # The root cell and the gates that feed it take their low-threshold twins (CLOCK_ROOT_TWIN),
+  # since each functional and capture edge passes them (about 14.5 ps at SS over the pair)
+  if {[info exists ::env(CLOCK_ROOT_TWIN)]} {
+    lassign $::env(CLOCK_ROOT_TWIN) from to
+    set cells {}
+    foreach iterm [$root getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set cell [$iterm getInst]
+      lappend cells $cell
+      foreach pin [$cell getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} { continue }
+        foreach other [[$pin getNet] getITerms] {
+          if {[$other isOutputSignal] && [is_gate [$other getInst]]} { lappend cells [$other getInst] }
+        }
+      }
+    }
+    foreach cell $cells {
+      set name [[$cell getMaster] getName]
+      set twin [$db findMaster [string map [list $from $to] $name]]
+      if {$twin ne "NULL" && $twin ne "" && [$twin getName] ne $name} {
+        $cell swapMaster $twin
+        utl::info FLW 977 "$root_name: [$cell getName] from $name to [$twin getName]."
       }
     }
   }
 
   # Spines from the root: along the south strip, and up the west strip and along the north
-  # strip. The root drives only a buffer of its own, since its mux is a small cell. The
+  # strip. The root drives only a buffer of its own, since its cell is a small one. The
   # port nets and the controller's own nets stay local to the southwest corner and get no
-  # tree, since the builder would then delay the roots' muxes to balance them against the
+  # tree, since the builder would then delay the root cells to balance them against the
   # controller's few flops.
   # The slices' roots keep no loads here, since the trunk hook drives their pins
   if {![dict size $groups]} {
@@ -231,7 +254,7 @@ foreach {root clock} $tap_roots {
     set tap_y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     lappend plan [list $group $loads $tap_x $tap_y [expr {$tap_y > $north_cut ? "north" : "south"}]]
   }
-  set spine_root [place_buffer $chain_master "${root_label}_spine" $root $root_x $root_y]
+  set spine_root [place_buffer $chain_master "${root_label}_spine" $root $root_x $root_y 1]
   set spines [dict create south [list [list $root_x $root_y $spine_root]] north {}]
   set north_taps [llength [lsearch -all -index 4 $plan north]]
   set west_net $spine_root
@@ -239,7 +262,7 @@ foreach {root clock} $tap_roots {
   set west_stages [expr {$north_taps ? max(1, int(round(double($rise) / $step))) : 0}]
   for {set stage 1} {$stage <= $west_stages} {incr stage} {
     set y [expr {$root_y + $rise * $stage / $west_stages}]
-    set west_net [place_buffer $chain_master "${root_label}_spine_west_$stage" $west_net $root_x $y]
+    set west_net [place_buffer $chain_master "${root_label}_spine_west_$stage" $west_net $root_x $y 1]
   }
   dict set spines north [list [list $root_x $north_y $west_net]]
 
@@ -253,7 +276,7 @@ foreach {root clock} $tap_roots {
     while {$x + $step <= $farthest} {
       incr x $step
       incr stage
-      set net [place_buffer $chain_master "${root_label}_spine_${spine}_$stage" $net $x $y]
+      set net [place_buffer $chain_master "${root_label}_spine_${spine}_$stage" $net $x $y 1]
       dict lappend spines $spine [list $x $y $net]
     }
   }
@@ -278,7 +301,7 @@ foreach {root clock} $tap_roots {
         set x $tap_x
         set y [expr {$node_y + ($tap_y > $node_y ? 1 : -1) * ($along - $across)}]
       }
-      set net [place_buffer $chain_master "${root_label}_chain_${group}_$stage" $net $x $y]
+      set net [place_buffer $chain_master "${root_label}_chain_${group}_$stage" $net $x $y 1]
     }
 
     # The tap itself, with the region's loads

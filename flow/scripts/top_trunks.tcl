@@ -17,19 +17,7 @@ set ::blocked [macro_boxes $halo]
 # The trunks leave the controller side by side along the south strip. On minimum width and
 # spacing the near trunks' first segments read 0.18 to 0.24 fF/um once routed, against 0.08
 # on the far trunk's segments, so each trunk net takes double width and spacing.
-set tech [$db getTech]
-set widths {}
-set spacings {}
-set lowest [[$tech findLayer [expr {[info exists ::env(MIN_ROUTING_LAYER)] ? $::env(MIN_ROUTING_LAYER) : "M2"}]] getRoutingLevel]
-set highest [[$tech findLayer [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : "M7"}]] getRoutingLevel]
-foreach layer [$tech getLayers] {
-  set level [$layer getRoutingLevel]
-  if {$level < $lowest || $level > $highest} { continue }
-  lappend widths [$layer getName] [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name trunk_2w2s -width $widths -spacing $spacings
-set trunk_rule [$block findNonDefaultRule trunk_2w2s]
+set trunk_rule [trunk_rule]
 
 proc free_x {x y} {
   foreach box $::blocked {
@@ -111,24 +99,36 @@ foreach entry $::trunk_clock_pins {
     [$inst getName] [expr {$stages + 1}] [expr {double($length) / $dbu}] $lockups]
 }
 
-# Match the trunks to the slowest at the slice pins
+# The slice pins and the top's own branches as built, before any delay cell. The trunks are
+# matched to the slowest at the slice pins. Their flops then land a slice tree's depth later,
+# and the top's flops aim at that, unless the top's latest branch, which no delay cell can
+# speed up, stands more than CLOCK_TARGET_BELOW_LATEST_PS after it: then everything aims at
+# that much before the latest branch, the trunks too. With the trunks on their rule, 57 of
+# the top's 109 taps stood after the slices' flops in run 115 (latest 611.3 ps against 462.5).
 set slowest 0.0
 foreach trunk $trunks {
   lassign $trunk name root first sink
   set slowest [expr {max($slowest, [mean_latency [list $sink] core_clk])}]
 }
-foreach trunk $trunks {
-  lassign $trunk name root first sink
-  pad_to ${name}_trunk $root [list $first] [list $sink] core_clk $slowest $::env(CLOCK_TRUNK_PAD_ROUTED_PS)
-}
-
-# The top's own flops, the lockups on the slice roots included, land with the slices' flops
 set file [open $::env(SLICE_VIEWS)/gme_slice_slow.latency]
 set inside [string trim [read $file]]
 close $file
 set target [expr {$slowest + $inside}]
-utl::info FLW 965 [format "Slice pins at %.1f ps, slice flops %.1f ps inside, so the top's flops aim at %.1f ps." \
-  $slowest $inside $target]
+if {[info exists ::clock_taps] && [llength $::clock_taps] && [info exists ::env(CLOCK_TARGET_BELOW_LATEST_PS)]} {
+  set sink_lists [lmap tap $::clock_taps {sinks_below [list [lindex $tap 1]]}]
+  set built [tap_latencies $::clock_taps $sink_lists]
+  set latest [tcl::mathfunc::max {*}$built]
+  set last [lindex $::clock_taps [lsearch -exact $built $latest] 0]
+  utl::info FLW 978 [format "The top's latest branch as built: %s at %.1f ps; the slices' flops at %.1f ps." \
+    $last $latest $target]
+  set target [expr {max($target, $latest - $::env(CLOCK_TARGET_BELOW_LATEST_PS))}]
+}
+foreach trunk $trunks {
+  lassign $trunk name root first sink
+  pad_to ${name}_trunk $root [list $first] [list $sink] core_clk [expr {$target - $inside}] $::env(CLOCK_TRUNK_PAD_ROUTED_PS)
+}
+utl::info FLW 965 [format "Slice pins at %.1f ps, slice flops %.1f ps inside, so every flop aims at %.1f ps." \
+  [expr {$target - $inside}] $inside $target]
 set ::clock_target $target
 set trunk_inputs [lmap trunk $trunks {lindex $trunk 2}]
 proc tapped {name} {
