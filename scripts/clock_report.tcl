@@ -91,7 +91,8 @@ proc core_clock {mode corner slices} {
     lappend late $max
     lappend early $min
     puts $table [format "%s\t%.1f\t%.1f\troots" $name $max $min]
-    dict lappend by_group [lindex [split $name /] 0] $max
+    set path [split $name /]
+    dict lappend by_group [expr {[llength $path] > 2 ? [lindex $path 0] : "gme_top"}] $max
     foreach slice $slices {
       if {[string first $slice/ $name] == 0} {
         dict lappend by_slice $slice $max
