@@ -423,3 +423,40 @@ proc balance_taps {taps target} {
     utl::warn FLW 976 "$misses of [llength $taps] taps end more than $::env(CLOCK_TOLERANCE_PS) ps from the target."
   }
 }
+
+# Core clock arrival at SS by the instance that holds each sink, in the log and in the
+# reports folder. A slice's flops count at its pin's arrival and the mean depth of its tree
+# (SLICE_VIEWS), since the top sees the slice as one cell.
+proc report_clock_groups {label} {
+  estimate_clock_parasitics
+  sta::worst_slack_cmd max
+  set inside 0.0
+  if {[info exists ::env(SLICE_VIEWS)] && [file exists $::env(SLICE_VIEWS)/gme_slice_slow.latency]} {
+    set file [open $::env(SLICE_VIEWS)/gme_slice_slow.latency]
+    set inside [string trim [read $file]]
+    close $file
+  }
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times core_clk slow]} { continue }
+    set time [expr {[dict get $times core_clk slow] * 1e12}]
+    set name [get_full_name $pin]
+    set path [split $name /]
+    set inst [[ord::get_db_block] findInst [lindex $path 0]]
+    if {[llength $path] == 2 && $inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
+      set time [expr {$time + $inside}]
+    }
+    dict lappend groups [expr {[llength $path] > 2 || $inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK" ? [lindex $path 0] : "gme_top"}] $time
+  }
+  set file [open $::env(REPORTS_DIR)/clock_groups_$label.tsv w]
+  puts $file "group\tsinks\tearliest_ps\tmean_ps\tlatest_ps"
+  foreach group [lsort [dict keys $groups]] {
+    set times [dict get $groups $group]
+    set line [format "%s\t%d\t%.1f\t%.1f\t%.1f" $group [llength $times] [tcl::mathfunc::min {*}$times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+    puts $file $line
+    utl::info FLW 979 "Clock groups $label: [join [split $line \t] { }]"
+  }
+  close $file
+}

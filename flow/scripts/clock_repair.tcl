@@ -77,6 +77,9 @@ proc report_block_pins {when} {
 
 puts "Tree before repair"
 report_block_pins "before repair"
+if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
+  report_clock_groups tree
+}
 report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -110,6 +113,9 @@ estimate_clock_parasitics
 
 puts "Tree after repair"
 report_block_pins "after repair"
+if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
+  report_clock_groups repaired
+}
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
