@@ -422,6 +422,7 @@ proc balance_taps {taps target} {
   if {$misses} {
     utl::warn FLW 976 "$misses of [llength $taps] taps end more than $::env(CLOCK_TOLERANCE_PS) ps from the target."
   }
+  return [lmap last $now count $counts {expr {$last + [pad_routed_ps] * $count}}]
 }
 
 # Core clock arrival at SS by the instance that holds each sink, in the log and in the

@@ -291,8 +291,13 @@ foreach {root clock} $tap_roots {
     lassign $node node_x node_y net
     set across [expr {abs($tap_x - $node_x)}]
     set length [expr {$across + abs($tap_y - $node_y)}]
+    # The chain starts with a buffer at the spine node, so that the spine carries one input
+    # pin a tap and not its wire. With the wires on the spine, each tap's first delay cell,
+    # which then took the wire over, sped up the other taps on its node: a tap without cells
+    # read 55 ps earlier after the balancing than as built (run 113), and the balancing
+    # ended with a tap 36 ps under its target.
     set stages [expr {int($length / $step)}]
-    for {set stage 1} {$stage <= $stages} {incr stage} {
+    for {set stage 0} {$stage <= $stages} {incr stage} {
       set along [expr {$length * $stage / ($stages + 1)}]
       if {$along <= $across} {
         set x [expr {$node_x + ($tap_x > $node_x ? $along : -$along)}]

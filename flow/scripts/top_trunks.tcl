@@ -99,12 +99,12 @@ foreach entry $::trunk_clock_pins {
     [$inst getName] [expr {$stages + 1}] [expr {double($length) / $dbu}] $lockups]
 }
 
-# The slice pins and the top's own branches as built, before any delay cell. The trunks are
-# matched to the slowest at the slice pins. Their flops then land a slice tree's depth later,
-# and the top's flops aim at that, unless the top's latest branch, which no delay cell can
-# speed up, stands more than CLOCK_TARGET_BELOW_LATEST_PS after it: then everything aims at
-# that much before the latest branch, the trunks too. With the trunks on their rule, 57 of
-# the top's 109 taps stood after the slices' flops in run 115 (latest 611.3 ps against 462.5).
+# The trunks are matched to the slowest at the slice pins, and their flops land a slice
+# tree's depth later. The top's taps are balanced to that target first. A tap that no delay
+# cell can bring to it, the latest, then sets the target instead, less
+# CLOCK_TARGET_BELOW_LATEST_PS, and the taps are balanced again and the trunks matched to it.
+# In run 115 57 of the top's 109 taps stood after the slices' flops (latest 611.3 ps against
+# 462.5 ps).
 set slowest 0.0
 foreach trunk $trunks {
   lassign $trunk name root first sink
@@ -114,21 +114,31 @@ set file [open $::env(SLICE_VIEWS)/gme_slice_slow.latency]
 set inside [string trim [read $file]]
 close $file
 set target [expr {$slowest + $inside}]
-if {[info exists ::clock_taps] && [llength $::clock_taps] && [info exists ::env(CLOCK_TARGET_BELOW_LATEST_PS)]} {
-  set sink_lists [lmap tap $::clock_taps {sinks_below [list [lindex $tap 1]]}]
-  set built [tap_latencies $::clock_taps $sink_lists]
-  set latest [tcl::mathfunc::max {*}$built]
-  set last [lindex $::clock_taps [lsearch -exact $built $latest] 0]
-  utl::info FLW 978 [format "The top's latest branch as built: %s at %.1f ps; the slices' flops at %.1f ps." \
-    $last $latest $target]
-  set target [expr {max($target, $latest - $::env(CLOCK_TARGET_BELOW_LATEST_PS))}]
+utl::info FLW 965 [format "Slice pins at %.1f ps, slice flops %.1f ps inside, at %.1f ps." $slowest $inside $target]
+
+if {[info exists ::clock_taps] && [llength $::clock_taps]} {
+  set reached [balance_taps $::clock_taps $target]
+  set latest [tcl::mathfunc::max {*}$reached]
+  set last [lindex $::clock_taps [lsearch -exact $reached $latest] 0]
+  foreach entry [lrange [lsort -real -decreasing -index 1 [lmap tap $::clock_taps time $reached {list [lindex $tap 0] $time}]] 0 9] {
+    utl::info FLW 980 [format "Latest taps: %s at %.1f ps" {*}$entry]
+  }
+  if {[info exists ::env(CLOCK_TARGET_BELOW_LATEST_PS)] && \
+      $latest - $::env(CLOCK_TARGET_BELOW_LATEST_PS) > $target + $::env(CLOCK_TOLERANCE_PS)} {
+    set target [expr {$latest - $::env(CLOCK_TARGET_BELOW_LATEST_PS)}]
+    utl::info FLW 978 [format "The top's latest tap %s at %.1f ps sets the target at %.1f ps." $last $latest $target]
+    balance_taps $::clock_taps $target
+  }
+}
+
+# A tree study stops with the tree as built
+if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
+  return
 }
 foreach trunk $trunks {
   lassign $trunk name root first sink
   pad_to ${name}_trunk $root [list $first] [list $sink] core_clk [expr {$target - $inside}] $::env(CLOCK_TRUNK_PAD_ROUTED_PS)
 }
-utl::info FLW 965 [format "Slice pins at %.1f ps, slice flops %.1f ps inside, so every flop aims at %.1f ps." \
-  [expr {$target - $inside}] $inside $target]
 set ::clock_target $target
 set trunk_inputs [lmap trunk $trunks {lindex $trunk 2}]
 proc tapped {name} {
@@ -164,10 +174,6 @@ foreach {root clock} $roots {
   pad_to $label $root $loads [sinks_below $loads] $clock $target
 }
 
-# Regional taps of the top's own roots, each delayed to the same target
-if {[info exists ::clock_taps] && [llength $::clock_taps]} {
-  balance_taps $::clock_taps $target
-}
 
 detailed_placement
 global_connect
