@@ -132,6 +132,9 @@ export CLOCK_TRUNK_PAD_ROUTED_PS = 0
 # (top_trunks.tcl): the latest sink then stands about 15 ps after that branch's mean, and the
 # earliest about 15 ps before the target, which leaves 20 ps of the 100 ps skew.
 export CLOCK_TARGET_BELOW_LATEST_PS = 50
+# The slice view's mean latency (222.4 ps at SS) is taken at the slice's own clock pin slew.
+# Behind the routed trunks the slices' flops sat 244.2 to 247.6 ps after their pins (run 113).
+export CLOCK_SLICE_INSIDE_ROUTED_PS = 24
 # Lockup latches between slices hang on the sending slice's trunk end (clock_prepare.tcl)
 export CTS_LOCKUP_MASTERS       = DLLx*_ASAP7_75t_*
 export CLOCK_LOCKUP_BUFFER      = BUFx4_ASAP7_75t_L
