@@ -111,7 +111,8 @@ foreach trunk $trunks {
   set slowest [expr {max($slowest, [mean_latency [list $sink] core_clk])}]
 }
 set file [open $::env(SLICE_VIEWS)/gme_slice_slow.latency]
-set inside [expr {[string trim [read $file]] + $::env(CLOCK_SLICE_INSIDE_ROUTED_PS)}]
+set inside [expr {[string trim [read $file]] + \
+  ([info exists ::env(CLOCK_SLICE_INSIDE_ROUTED_PS)] ? $::env(CLOCK_SLICE_INSIDE_ROUTED_PS) : 0)}]
 close $file
 set target [expr {$slowest + $inside}]
 utl::info FLW 965 [format "Slice pins at %.1f ps, slice flops %.1f ps inside, at %.1f ps." $slowest $inside $target]
