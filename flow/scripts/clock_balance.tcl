@@ -385,8 +385,11 @@ proc balance_taps {taps target} {
       set share [expr {$round ? 1.0 : 0.8}]
       set more [expr {int(round($share * $missing / ([lindex $units $index] + [pad_routed_ps])))}]
       if {$missing < $::env(CLOCK_TOLERANCE_PS) || $more < 1} { continue }
+      # The cells stand at the tap, so that the wire to it stays on the chain's strong buffer.
+      # At the chain's start the first cell took the wire over: a tap of run 116's tree step
+      # went from 425.1 to 498.2 ps with one cell, and the balancing swung it between the two.
       set net [$input getNet]
-      lassign [driver_place $net] x y
+      lassign [centre_of $input] x y
       set head [list $input]
       for {set i 0} {$i < $more} {incr i} {
         # Names count on from the cells ever made, since a cell taken out leaves its number
@@ -448,7 +451,14 @@ proc report_clock_groups {label} {
     if {[llength $path] == 2 && $inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
       set time [expr {$time + $inside}]
     }
-    dict lappend groups [expr {[llength $path] > 2 || $inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK" ? [lindex $path 0] : "gme_top"}] $time
+    if {[string match *u_lockup* [lindex $path 0]]} {
+      set group lockups
+    } elseif {[llength $path] > 2 || $inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
+      set group [lindex $path 0]
+    } else {
+      set group gme_top
+    }
+    dict lappend groups $group $time
   }
   set file [open $::env(REPORTS_DIR)/clock_groups_$label.tsv w]
   puts $file "group\tsinks\tearliest_ps\tmean_ps\tlatest_ps"
