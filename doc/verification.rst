@@ -164,7 +164,11 @@ run, and each has been seen to fail once on a bad input.
        and idle bounds and the edges of ``scan_en_int`` are checked against *Specification*,
        section Shift and capture. ``fab_clk`` runs on, is held low, or stops at either level
        in test mode, ``core_clk`` and ``test_clk`` pause at either level, and four cycles with
-       ``test_mode`` low must bring the controller to its functional-mode state from any state
+       ``test_mode`` low must bring the controller to its functional-mode state from any state.
+       Ten of the 24 mode-change rounds go beyond rule 3 of *Specification*, section Mode
+       changes, on purpose. Six pause ``core_clk`` for 3 ns in the entry wait, and four raise
+       ``scan_en`` one ``test_clk`` cycle after ``test_mode``. The controller must then wait for
+       the acknowledge to fall, and the edges of an early window are counted from that fall
      - RTL
    * - ``scripts/check_floorplan``
      - utilization of 54% within 2 points, macro keep-outs and orientation, pin sides and
