@@ -189,9 +189,13 @@ run, and each has been seen to fail once on a bad input.
        corner and mode, on the final layout
      - sign-off
    * - shift simulation
-     - each chain shifted through with the four staggered phases on the final netlist,
-       entered and left with the clocks running, with ``scan_en_int`` checked to change only
-       while all phases are stopped
+     - each chain shifted through with the four staggered phases on the final netlist, in two
+       test sessions entered and left with the clocks running, with ``scan_en_int`` checked to
+       change only while all phases are stopped. ``fab_clk`` stops high with the fabric gate
+       open before each session and pulses twice during a shift, and the fabric root
+       (``u_clock_reset/u_root_fab``) must be low for 0.5 ns before every ``shift_ph0`` rise
+       and then follow only ``shift_ph0`` and the capture pulses until ``test_mode`` falls. A
+       netlist with its pin B2 tied high fails both checks
      - sign-off
    * - shift IR
      - static IR of the worst shift quarter at 1.25 times its power, each quarter
