@@ -164,7 +164,11 @@ run, and each has been seen to fail once on a bad input.
        and idle bounds and the edges of ``scan_en_int`` are checked against *Specification*,
        section Shift and capture. ``fab_clk`` runs on, is held low, or stops at either level
        in test mode, ``core_clk`` and ``test_clk`` pause at either level, and four cycles with
-       ``test_mode`` low must bring the controller to its functional-mode state from any state
+       ``test_mode`` low must bring the controller to its functional-mode state from any state.
+       Ten of the 24 mode-change rounds go beyond rule 3 of *Specification*, section Mode
+       changes, on purpose. Six pause ``core_clk`` for 3 ns in the entry wait, and four raise
+       ``scan_en`` one ``test_clk`` cycle after ``test_mode``. The controller must then wait for
+       the acknowledge to fall, and the edges of an early window are counted from that fall
      - RTL
    * - ``scripts/check_floorplan``
      - utilization of 54% within 2 points, macro keep-outs and orientation, pin sides and
@@ -185,9 +189,13 @@ run, and each has been seen to fail once on a bad input.
        corner and mode, on the final layout
      - sign-off
    * - shift simulation
-     - each chain shifted through with the four staggered phases on the final netlist,
-       entered and left with the clocks running, with ``scan_en_int`` checked to change only
-       while all phases are stopped
+     - each chain shifted through with the four staggered phases on the final netlist, in two
+       test sessions entered and left with the clocks running, with ``scan_en_int`` checked to
+       change only while all phases are stopped. ``fab_clk`` stops high with the fabric gate
+       open before each session and pulses twice during a shift, and the fabric root
+       (``u_clock_reset/u_root_fab``) must be low for 0.5 ns before every ``shift_ph0`` rise
+       and then follow only ``shift_ph0`` and the capture pulses until ``test_mode`` falls. A
+       netlist with its pin B2 tied high fails both checks
      - sign-off
    * - shift IR
      - static IR of the worst shift quarter at 1.25 times its power, each quarter
