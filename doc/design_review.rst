@@ -713,9 +713,10 @@ for both ``core_clk`` and ``test_clk``.
        before the first ``shift_ph0`` of a session.
      - fixed. The shift and flow constraints hold the path from ``fabric_block`` to B2 to
        500 ps, with its reason, and shift now holds B1 at 0 instead of B2, so the path stays
-       timed (about 120 ps at SS in the synthesized controller). The check in the shift
-       simulation that the fabric root is low before the first ``shift_ph0`` is left to that
-       test
+       timed (about 120 ps at SS in the synthesized controller). The shift simulation now
+       stops ``fab_clk`` high with the fabric gate open before each test session and checks
+       that the fabric root is low before every ``shift_ph0`` and carries no ``fab_clk``
+       edge until ``test_mode`` falls. A netlist with B2 tied high fails it
    * - 34
      - Test clocking, Mode changes, rule 2
      - Rule 2 keeps every port idle until both resets are released after the fall and says

@@ -862,9 +862,10 @@ The fabric gate, its ``gme_sync``, ``fab_enable``, pin B1, and B2 with ``fabric_
 its NAND serve only in functional mode or only to block, so no scan pattern observes them. A
 fabric gate stuck closed passes the scan test. These are covered by a functional test after
 test mode: a write and read of ``SCRATCH`` over AHB-Lite once both resets have been released,
-in the testbench and on the tester. A B2 stuck at 1 shows only when ``fab_clk`` runs during a
-shift, where the fabric flops then take extra edges, and an A2 stuck at 1 not at all, because
-the divider is cleared in functional mode. The functional side of the core gates, with
+in the testbench and on the tester. A B2 stuck at 1 shows when ``fab_clk`` runs during a
+shift, where the fabric flops then take extra edges, and when ``fab_clk`` has stopped high with
+its gate open, where it holds the fabric root high and no fabric flop shifts. An A2 stuck at 1
+does not show at all, because the divider is cleared in functional mode. The functional side of the core gates, with
 ``core_enable`` held high, is covered by any functional test.
 
 Protocol models
