@@ -437,7 +437,8 @@ proc report_clock_groups {label} {
   set inside 0.0
   if {[info exists ::env(SLICE_VIEWS)] && [file exists $::env(SLICE_VIEWS)/gme_slice_slow.latency]} {
     set file [open $::env(SLICE_VIEWS)/gme_slice_slow.latency]
-    set inside [string trim [read $file]]
+    set inside [expr {[string trim [read $file]] + \
+      ([info exists ::env(CLOCK_SLICE_INSIDE_ROUTED_PS)] ? $::env(CLOCK_SLICE_INSIDE_ROUTED_PS) : 0)}]
     close $file
   }
   set groups [dict create]
