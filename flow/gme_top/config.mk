@@ -98,8 +98,8 @@ export SKIP_REPORT_METRICS      = 1
 
 # Clock tree. The tap hook drives the top's own flops and gates from regional taps on spines
 # of our own, the builder makes only the trees below the taps and gates, the trunk hook
-# drives each slice from its root through buffers every 60 um, and every tap, lockup and run
-# RAM branch is then delayed to land with the slices' flops.
+# drives each slice from its root through buffers every TRUNK_STEP_UM, and the taps, run RAM
+# branches and trunks are then delayed to land together.
 export CTS_BUF_LIST             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_HANG_MASTERS         = fakeram7_2048x39
 export CTS_TRUNK_MASTERS        = gme_slice
@@ -128,10 +128,13 @@ export CLOCK_OWN_WIRE_RC        = 0.0213 0.133
 export CLOCK_TRUNK_WIRE_RC      = 0.0102 0.085
 export CLOCK_TRUNK_PAD_ROUTED_PS = 0
 # The top's spines and chains take the same rule and figure (top_taps.tcl). Every flop aims at
-# the slices' flops, or at 50 ps before the top's latest branch as built if that is later
-# (top_trunks.tcl): the latest sink then stands about 15 ps after that branch's mean, and the
-# earliest about 15 ps before the target, which leaves 20 ps of the 100 ps skew.
+# the slices' flops, or at 50 ps before the top's latest core tap as built if that is later
+# (top_trunks.tcl): the latest sink then stands about 15 ps after that tap's mean, and the
+# earliest about 15 ps before the target, which leaves 20 ps of the 100 ps skew. The step warns
+# where that would leave the insertion over its design figure.
 export CLOCK_TARGET_BELOW_LATEST_PS = 50
+export CLOCK_TAP_SPREAD_PS          = 15
+export CLOCK_INSERTION_DESIGN_PS    = 580
 # The slice view's mean latency (222.4 ps at SS) is taken at the slice's own clock pin slew.
 # Behind the routed trunks the slices' flops sat 244.2 to 247.6 ps after their pins (run 113).
 export CLOCK_SLICE_INSIDE_ROUTED_PS = 24

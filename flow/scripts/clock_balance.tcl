@@ -340,7 +340,7 @@ proc tap_latencies {taps sink_lists} {
   lmap tap $taps sinks $sink_lists {sampled_latency $sinks [lindex $tap 2] 100}
 }
 
-# Delay cells ahead of every tap at once, a few rounds, each putting in most of what is
+# Delay cells ahead of every tap at once, round by round, each putting in most of what is
 # missing at the delay that the tap's cells gave in the round before
 proc balance_taps {taps target} {
   set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
@@ -351,9 +351,8 @@ proc balance_taps {taps target} {
   set serials $counts
   set floor [expr {[info exists ::env(CLOCK_PAD_MIN_GAIN_PS)] ? $::env(CLOCK_PAD_MIN_GAIN_PS) : 10.0}]
   set units [lmap tap $taps {expr $floor}]
-  # The first cell ahead of a tap stands at its spine node and takes over the wire to the
-  # tap, so each round also speeds up the other taps on that node: the rounds go on until none
-  # changes, or twelve (run 113's tree step stopped after six with a tap 36 ps under target)
+  # The rounds go on until no tap changes, or twelve: run 113's tree step stopped after six
+  # with a tap 36 ps under its target
   for {set round 0} {$round < 12} {incr round} {
     set before $now
     set added [lmap tap $taps {expr 0}]
@@ -404,9 +403,8 @@ proc balance_taps {taps target} {
     if {![llength [lsearch -all -not -exact $added 0]]} { break }
     set now [tap_latencies $taps $sink_lists]
 
-    # The first cell ahead of a load also takes over the wire to it, at the own nets' wire
-    # figure, so a round's gain can read low or even negative: the delay a cell is taken
-    # from the round, but never under the floor
+    # A round's gain can read low where the cells' jogs estimate at almost no wire, so the
+    # delay a cell is taken from the round, but never under the floor
     for {set index 0} {$index < [llength $taps]} {incr index} {
       set gain [expr {[lindex $now $index] - [lindex $before $index]}]
       set cells [lindex $added $index]
@@ -441,20 +439,36 @@ proc report_clock_groups {label} {
       ([info exists ::env(CLOCK_SLICE_INSIDE_ROUTED_PS)] ? $::env(CLOCK_SLICE_INSIDE_ROUTED_PS) : 0)}]
     close $file
   }
+  # The controller's own flops are those on the core clock's port buffer
+  set controller {}
+  set port [get_pins -quiet core_clk_port/Y]
+  if {$port ne ""} {
+    foreach cell [get_fanout -from $port -flat -levels 1 -only_cells] { lappend controller [get_full_name $cell] }
+  }
+  set blocks [expr {[info exists ::env(CTS_TRUNK_MASTERS)] ? $::env(CTS_TRUNK_MASTERS) : {}}]
   set groups [dict create]
   foreach pin [all_registers -clock_pins] {
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $times core_clk slow]} { continue }
-    set time [expr {[dict get $times core_clk slow] * 1e12}]
     set name [get_full_name $pin]
     set path [split $name /]
+    if {[dict exists $times core_clk slow]} {
+      set time [expr {[dict get $times core_clk slow] * 1e12}]
+    } elseif {[dict exists $times fab_clk slow]} {
+      dict lappend groups fab_clk [expr {[dict get $times fab_clk slow] * 1e12}]
+      continue
+    } else {
+      continue
+    }
     set inst [[ord::get_db_block] findInst [lindex $path 0]]
-    if {[llength $path] == 2 && $inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
+    set block [expr {[llength $path] == 2 && $inst ne "NULL" && [[$inst getMaster] getName] in $blocks}]
+    if {$block} {
       set time [expr {$time + $inside}]
     }
-    if {[string match *u_lockup* [lindex $path 0]]} {
+    if {[join [lrange $path 0 end-1] /] in $controller} {
+      set group controller
+    } elseif {[string match *u_lockup* [lindex $path 0]]} {
       set group lockups
-    } elseif {[llength $path] > 2 || $inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
+    } elseif {[llength $path] > 2 || $block} {
       set group [lindex $path 0]
     } else {
       set group gme_top

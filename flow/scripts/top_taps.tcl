@@ -335,7 +335,7 @@ foreach {root clock} $tap_roots {
       lappend ::clock_taps [list "${root_label}_tap_$group" $tap_input $clock]
     }
     utl::info FLW 971 [format "%s tap %s: %d loads, %s spine node at %.0f um, %d chain buffers over %.0f um." \
-      $root_name $group [llength $loads] $spine [expr {double($node_x) / $dbu}] $stages [expr {double($length) / $dbu}]]
+      $root_name $group [llength $loads] $spine [expr {double($node_x) / $dbu}] [expr {$stages + 1}] [expr {double($length) / $dbu}]]
   }
 }
 

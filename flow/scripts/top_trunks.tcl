@@ -100,11 +100,12 @@ foreach entry $::trunk_clock_pins {
 }
 
 # The trunks are matched to the slowest at the slice pins, and their flops land a slice
-# tree's depth later. The top's taps are balanced to that target first. A tap that no delay
-# cell can bring to it, the latest, then sets the target instead, less
-# CLOCK_TARGET_BELOW_LATEST_PS, and the taps are balanced again and the trunks matched to it.
-# In run 115 57 of the top's 109 taps stood after the slices' flops (latest 611.3 ps against
-# 462.5 ps).
+# tree's depth later. The top's taps aim at that too, unless the latest core tap as built,
+# which no delay cell can speed up, stands more than CLOCK_TARGET_BELOW_LATEST_PS after it:
+# then everything aims at that much before the latest tap, the trunks included. In run 115
+# 57 of the top's 109 taps stood after the slices' flops (latest 611.3 ps against 462.5 ps).
+# Each tap's chain starts with a buffer at its spine node and its delay cells stand at the
+# tap, so a tap's latency as built is what it keeps if it gets no cell.
 set slowest 0.0
 foreach trunk $trunks {
   lassign $trunk name root first sink
@@ -118,27 +119,36 @@ set target [expr {$slowest + $inside}]
 utl::info FLW 965 [format "Slice pins at %.1f ps, slice flops %.1f ps inside, at %.1f ps." $slowest $inside $target]
 
 if {[info exists ::clock_taps] && [llength $::clock_taps]} {
-  set reached [balance_taps $::clock_taps $target]
-  set latest [tcl::mathfunc::max {*}$reached]
-  set last [lindex $::clock_taps [lsearch -exact $reached $latest] 0]
-  foreach entry [lrange [lsort -real -decreasing -index 1 [lmap tap $::clock_taps time $reached {list [lindex $tap 0] $time}]] 0 9] {
-    utl::info FLW 980 [format "Latest taps: %s at %.1f ps" {*}$entry]
+  set sink_lists [lmap tap $::clock_taps {sinks_below [list [lindex $tap 1]]}]
+  set built [tap_latencies $::clock_taps $sink_lists]
+  set core {}
+  foreach tap $::clock_taps time $built sinks $sink_lists {
+    if {[lindex $tap 2] eq "core_clk"} { lappend core [list [lindex $tap 0] $time [llength $sinks]] }
   }
+  set core [lsort -real -decreasing -index 1 $core]
+  foreach entry [lrange $core 0 9] {
+    utl::info FLW 981 [format "Latest core taps as built: %s at %.1f ps, %d sinks" {*}$entry]
+  }
+  lassign [lindex $core 0] last latest
   if {[info exists ::env(CLOCK_TARGET_BELOW_LATEST_PS)] && \
       $latest - $::env(CLOCK_TARGET_BELOW_LATEST_PS) > $target + $::env(CLOCK_TOLERANCE_PS)} {
     set target [expr {$latest - $::env(CLOCK_TARGET_BELOW_LATEST_PS)}]
-    utl::info FLW 978 [format "The top's latest tap %s at %.1f ps sets the target at %.1f ps." $last $latest $target]
-    balance_taps $::clock_taps $target
+    utl::info FLW 978 [format "The top's latest core tap %s at %.1f ps sets the target at %.1f ps." $last $latest $target]
   }
+  if {[info exists ::env(CLOCK_INSERTION_DESIGN_PS)] && \
+      max($latest, $target) + $::env(CLOCK_TAP_SPREAD_PS) > $::env(CLOCK_INSERTION_DESIGN_PS)} {
+    utl::warn FLW 982 [format "Latest core tap at %.1f ps and target at %.1f ps leave the insertion over %s ps." \
+      $latest $target $::env(CLOCK_INSERTION_DESIGN_PS)]
+  }
+  balance_taps $::clock_taps $target
 }
 
-# A tree study stops with the tree as built
-if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
-  return
-}
-foreach trunk $trunks {
-  lassign $trunk name root first sink
-  pad_to ${name}_trunk $root [list $first] [list $sink] core_clk [expr {$target - $inside}] $::env(CLOCK_TRUNK_PAD_ROUTED_PS)
+# A tree study leaves the trunks as built
+if {![info exists ::env(CTS_TREE_ONLY)] || !$::env(CTS_TREE_ONLY)} {
+  foreach trunk $trunks {
+    lassign $trunk name root first sink
+    pad_to ${name}_trunk $root [list $first] [list $sink] core_clk [expr {$target - $inside}] $::env(CLOCK_TRUNK_PAD_ROUTED_PS)
+  }
 }
 set ::clock_target $target
 set trunk_inputs [lmap trunk $trunks {lindex $trunk 2}]
