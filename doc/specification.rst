@@ -1239,21 +1239,33 @@ in `RTL freeze`_.
 The top's own flops are clocked the same way. Each root drives spines of buffers every 120 um,
 one along the south strip and one up the west strip and along the north strip. The loads are
 grouped in 48 um columns and three bands (south of the slices, between them, north of them),
-plain flops apart from clock gates, and each group hangs on a tap buffer fed from the
-nearest spine node. A clock gate whose flops spread over several groups is cloned into each
-group with the same enables, so that no gated tree crosses the die. The tree builder makes
-only the trees below the taps of flops and below the gates; a tap of gates drives its gates
-directly. Every tap of flops, every gate and every run RAM branch is then delayed to the
-slices' mean flop latency.
+plain flops apart from clock gates, and each group hangs on a tap buffer fed by a short chain
+that starts with a buffer at the nearest spine node, so the spine carries one input pin for
+each tap and not the tap's wire. A clock gate whose flops spread over several groups is cloned
+into each group with the same enables, so that no gated tree crosses the die. The tree builder
+makes only the trees below the taps of flops and below the gates; a tap of gates drives its
+gates directly. Every tap of flops, every gate and every run RAM branch is then delayed to a
+common target with BUFx2 cells that stand at the tap, and the trunks are matched to it. The
+target is the slices' mean flop latency behind the slowest trunk, unless the top's latest tap
+as built stands more than 50 ps after it, in which case the target is 50 ps before that tap.
+
+With the tap's wire on the spine, the first delay cell of a tap took that wire over, which
+sped up every other tap on the node. In the release 1.1 build a tap without cells read up to
+55 ps earlier after the balancing than as built, and the balancing ended with one tap 36 ps
+under its target. That tap's lone flop (``u_broadcast/bcast_data[510]``) and the 14
+``drain_req_row`` flops on the taps beside it routed 50 to 100 ps ahead of their groups, as the
+east end of the south spine also routed 21 to 41 ps faster than its estimate.
 
 The scan chains follow the tree. Each chain walks its band of flops in rows, and within each
 stretch of one 48 um column and band it takes the flops of one clock net, a gate or the root,
 together. Consecutive flops then mostly share a tap or a gate clone, and the hold check on a
 chain hop credits their common clock path; a hop between two taps or gated branches carries
 the delay cells and gates of both branches without that credit. The drain's output gate, whose enable comes from
-``drain_tready``, is cloned for every 24 of its flops in a group rather than once a group,
+``drain_tready``, and its column gates, which clock the entry registers at the east end, are
+cloned for every 24 of their flops in a group rather than once a group,
 and each clone is an ICGx5 that drives its 24 flops itself, with no tree of the builder's
-below it. Its own clock, which the enable must meet, then comes one gate delay (about 40 ps
+below it. Behind two or three levels of the builder's tree the column gates' branches were the
+top's latest, 60 to 80 ps after its other taps as built. Its own clock, which the enable must meet, then comes one gate delay (about 40 ps
 at SS) ahead of its flops', and the delay cells that bring the flops to the target stand
 ahead of the gate, where they move the enable's deadline later. With two levels of the
 builder's tree below each ICGx1 clone (run 46) the clone's clock came about 165 ps ahead of
@@ -1300,10 +1312,14 @@ clock to the early clock of the flop that its output reaches, at least 800 ps as
 The trunks and spines use BUFx12f stages 120 um apart. A stage costs about 16 ps of its own
 and 60 um of wire about 6 ps, so the longer stage takes the far slice through half as many
 cells. The delays that match the trunks and taps are set at the tree step from estimated
-wires, so the estimate must agree with the routed wires, and the two kinds of clock wire read
-differently once routed. The trunks, spines, chains and delay-cell nets that the flow draws
-itself are sparse point-to-point wires on the upper layers: 21.3 ohm/um and 0.133 fF/um of
-their pins' distance (run 36, 6,011 um of two-pin nets). The tree builder's leaf nets run
+wires, so the estimate must agree with the routed wires, and the kinds of clock wire read
+differently once routed. The trunks, spines and chains run at double width and spacing on M2
+to M7, so that their capacitance does not depend on their neighbours: at minimum width the
+near trunks' first segments, which leave the controller side by side, read 0.18 to 0.24 fF/um
+once routed against 0.08 on the far trunk. They are estimated at 10.2 ohm/um and 0.085 fF/um
+of their pins' distance, the far trunk's routed figure at minimum width with half its
+resistance. The delay-cell nets and the other short nets that the flow draws read 21.3 ohm/um
+and 0.133 fF/um (run 36, 6,011 um of two-pin nets). The tree builder's leaf nets run
 mostly on M2 and M3: 70.7 ohm/um and 0.181 fF/um of their pins' bounding box, which their
 Steiner lengths exceed, close to the platform's clock figure of 51.4 ohm/um and 0.145 fF/um.
 The tree step therefore estimates the builder's nets at the platform's figure and its own
@@ -1311,11 +1327,12 @@ nets at the measured one. With one figure for all, the M5 figure padded the near
 far trunk that came out 18 ps faster once routed (run 31), and the trunk figure made the leaf
 nets read fast, so that the top's flops landed 42 ps after the slices' on average (run 39).
 
-The ``core_clk`` and ``test_clk`` ports each drive one BUFx12f at the pin, and the
-``core_clk`` buffer drives the core gates and the controller's own flops ahead of them: the
-gate enables, the capture handshake and the mode synchronizers (11 flops on ``core_clk`` and
-22 on ``test_clk`` in the synthesized controller, and 3 on ``fab_clk`` for the fabric gate,
-whose pin has no buffer).
+The ``core_clk``, ``test_clk`` and ``fab_clk`` ports each drive one BUFx12f at the pin, and
+the ``core_clk`` buffer drives the core gates and the controller's own flops ahead of them: the
+gate enables, the capture handshake and the mode synchronizers (11 flops on ``core_clk``, 22
+on ``test_clk`` and 3 on ``fab_clk`` in the synthesized controller). The flow gives each root
+cell and the gates ahead of it their LVT twins, since every functional and capture edge
+passes them.
 They reach the engine only through the gates, which sit ahead of the trunks, and through
 signals that are static within a mode, so they are not balanced with the engine and form a
 skew group of their own, which the clock report gives apart. The insertion and skew limits
