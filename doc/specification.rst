@@ -1313,12 +1313,12 @@ The trunks and spines use BUFx12f stages 120 um apart. A stage costs about 16 ps
 and 60 um of wire about 6 ps, so the longer stage takes the far slice through half as many
 cells. The delays that match the trunks and taps are set at the tree step from estimated
 wires, so the estimate must agree with the routed wires, and the kinds of clock wire read
-differently once routed. The trunks, spines and chains run at double width and spacing on M2
-to M7, so that their capacitance does not depend on their neighbours: at minimum width the
-near trunks' first segments, which leave the controller side by side, read 0.18 to 0.24 fF/um
-once routed against 0.08 on the far trunk. They are estimated at 10.2 ohm/um and 0.085 fF/um
-of their pins' distance, the far trunk's routed figure at minimum width with half its
-resistance. The delay-cell nets and the other short nets that the flow draws read 21.3 ohm/um
+differently once routed. The trunks, spines and chains run at double spacing on M2 to M7, so
+that their capacitance does not depend on their neighbours: at minimum spacing the near
+trunks' first segments, which leave the controller side by side, read 0.18 to 0.24 fF/um once
+routed against 0.08 on the far trunk. They keep the layers' own width, since at double width
+the router could not clear the rect-only rule at their vias. They are estimated at 20.4 ohm/um
+and 0.085 fF/um of their pins' distance, the far trunk's routed figure. The delay-cell nets and the other short nets that the flow draws read 21.3 ohm/um
 and 0.133 fF/um (run 36, 6,011 um of two-pin nets). The tree builder's leaf nets run
 mostly on M2 and M3: 70.7 ohm/um and 0.181 fF/um of their pins' bounding box, which their
 Steiner lengths exceed, close to the platform's clock figure of 51.4 ohm/um and 0.145 fF/um.

@@ -121,11 +121,11 @@ export TRUNK_STEP_UM            = 120
 # the top's flops landed 42 ps after the slices' on average, up to 170 ps.
 export CLOCK_WIRE_RC            = 0.0514 0.1445
 export CLOCK_OWN_WIRE_RC        = 0.0213 0.133
-# The slice trunks run at double width and spacing (top_trunks.tcl). At minimum width the far
-# trunk's segments, clear of the others, read 0.075 to 0.096 fF/um of their pins' distance
-# once routed, and 0.133 had padded the near trunks about 40 ps past it (run 110, first route). Their delay
+# The slice trunks run at double spacing (top_trunks.tcl). The far trunk's segments, clear of
+# the others, read 20.4 ohm/um and 0.075 to 0.096 fF/um of their pins' distance once routed,
+# and 0.133 had padded the near trunks about 40 ps past it (run 110, first route). Their delay
 # cells stand at the root and routed within 0.5 ps of their estimate.
-export CLOCK_TRUNK_WIRE_RC      = 0.0102 0.085
+export CLOCK_TRUNK_WIRE_RC      = 0.0204 0.085
 export CLOCK_TRUNK_PAD_ROUTED_PS = 0
 # The top's spines and chains take the same rule and figure (top_taps.tcl). Every flop aims at
 # the slices' flops, or at 50 ps before the top's latest core tap as built if that is later

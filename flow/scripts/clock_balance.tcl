@@ -55,11 +55,13 @@ proc trunk_clock_net {net} {
   return $net
 }
 
-# Double width and spacing on every routing layer, for the long clock wires: the slice trunks,
-# and the top's spines and chains. Made once, and found again by the next hook.
+# Double spacing on every routing layer, for the long clock wires: the slice trunks, and the
+# top's spines and chains. Made once, and found again by the next hook. At double width as well
+# the router left 165 rect-only violations at the wide wires' vias after ten iterations (run
+# 119), so the width stays the layer's own.
 proc trunk_rule {} {
   set block [ord::get_db_block]
-  set rule [$block findNonDefaultRule trunk_2w2s]
+  set rule [$block findNonDefaultRule trunk_2s]
   if {$rule ne "NULL" && $rule ne ""} { return $rule }
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -70,11 +72,11 @@ proc trunk_rule {} {
   foreach layer [$tech getLayers] {
     set level [$layer getRoutingLevel]
     if {$level < $lowest || $level > $highest} { continue }
-    lappend widths [$layer getName] [expr {2.0 * [$layer getWidth] / $dbu}]
+    lappend widths [$layer getName] [expr {double([$layer getWidth]) / $dbu}]
     lappend spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / $dbu}]
   }
-  create_ndr -name trunk_2w2s -width $widths -spacing $spacings
-  return [$block findNonDefaultRule trunk_2w2s]
+  create_ndr -name trunk_2s -width $widths -spacing $spacings
+  return [$block findNonDefaultRule trunk_2s]
 }
 
 # Reduced models of some nets, estimated at one wire figure, in every scene

@@ -16,7 +16,7 @@ set ::blocked [macro_boxes $halo]
 
 # The trunks leave the controller side by side along the south strip. On minimum width and
 # spacing the near trunks' first segments read 0.18 to 0.24 fF/um once routed, against 0.08
-# on the far trunk's segments, so each trunk net takes double width and spacing.
+# on the far trunk's segments, so each trunk net takes double spacing.
 set trunk_rule [trunk_rule]
 
 proc free_x {x y} {
