@@ -114,3 +114,10 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,commit
 113,both,own scripts on runs 107 and 110 in the make (flat timing passes; the clock report fails on its listed limits with func insertion 600.4 ps; area; IR; shift simulation; clock edges),+13.7,,+0.7,,,,,4e92f9b,28-release-1.1
 114,both,hand-off views of runs 107 and 110 in the make (every view read back; models within 0.08 ps),,,,,,,,4e92f9b,28-release-1.1
 115,gme_top,tree step and global route by stage of the trunk rule (branch issue19-trunks at 5d43fff) on run 110's placed database; detailed route stopped unfinished,-2.1,,,0,,,,5d43fff,29-slice-trunks
+116,both,own clock report with its per-group table on runs 107 and 110 (func at SS: insertion 600.5 ps; skew 147.9 ps),,,,,,,,15c4b50,30-top-tree
+117,gme_top,tree step of design B on a new placement of the current RTL (latest tap as built 644.0 ps; stopped after the trunks were padded to 364 to 378 ps),,,,,,,,15c4b50,30-top-tree
+118,gme_top,tree study of design C (buffer at each spine node; taps within 13 ps of 464.8 ps but one at +33.4 ps),,,,,,,,c128c55,30-top-tree
+119,gme_top,tree step of design D (taps within 10.7 ps of 488.8 ps; trunks 236.5 to 242.8 ps) and global route (no overflow) and the sign-off modes' repair (func -9.8 ps; capture -12.7 ps); detailed route at double width stopped at 171 violations after ten iterations,-9.8,,+10.0,0,171,,,9a4c069,30-top-tree
+120,gme_top,tree step of design E (the hooks after review; the same tree as D),-6.4,,+7.5,,,,,bb977af,30-top-tree
+121,gme_top,detailed route of run 119's database with the trunk rule at the layers' own width (0 violations); clock report func at SS: insertion 637.6 ps; skew 163.1 ps; trunks 275.7 to 306.6 ps; no hold ECO,,,,0,0,,,9a4c069,30-top-tree
+122,gme_top,tree step and global route of design F (trunk rule at own width; taps within 11.1 ps of 522.0 ps; trunks 267.9 to 278.1 ps; no overflow; global route setup repair ends at -138.6 ps),-138.6,,+6.4,0,,,,94a915d,30-top-tree
