@@ -55,6 +55,30 @@ proc trunk_clock_net {net} {
   return $net
 }
 
+# Double spacing on every routing layer, for the long clock wires: the slice trunks, and the
+# top's spines and chains. Made once, and found again by the next hook. At double width as well
+# the router left 165 rect-only violations at the wide wires' vias after ten iterations (run
+# 119), so the width stays the layer's own.
+proc trunk_rule {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule trunk_2s]
+  if {$rule ne "NULL" && $rule ne ""} { return $rule }
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set widths {}
+  set spacings {}
+  set lowest [[$tech findLayer [expr {[info exists ::env(MIN_ROUTING_LAYER)] ? $::env(MIN_ROUTING_LAYER) : "M2"}]] getRoutingLevel]
+  set highest [[$tech findLayer [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : "M7"}]] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < $lowest || $level > $highest} { continue }
+    lappend widths [$layer getName] [expr {double([$layer getWidth]) / $dbu}]
+    lappend spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / $dbu}]
+  }
+  create_ndr -name trunk_2s -width $widths -spacing $spacings
+  return [$block findNonDefaultRule trunk_2s]
+}
+
 # Reduced models of some nets, estimated at one wire figure, in every scene
 proc clock_net_models {names resistance capacitance} {
   set_wire_rc -clock -resistance $resistance -capacitance $capacitance
@@ -318,7 +342,7 @@ proc tap_latencies {taps sink_lists} {
   lmap tap $taps sinks $sink_lists {sampled_latency $sinks [lindex $tap 2] 100}
 }
 
-# Delay cells ahead of every tap at once, a few rounds, each putting in most of what is
+# Delay cells ahead of every tap at once, round by round, each putting in most of what is
 # missing at the delay that the tap's cells gave in the round before
 proc balance_taps {taps target} {
   set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
@@ -329,7 +353,9 @@ proc balance_taps {taps target} {
   set serials $counts
   set floor [expr {[info exists ::env(CLOCK_PAD_MIN_GAIN_PS)] ? $::env(CLOCK_PAD_MIN_GAIN_PS) : 10.0}]
   set units [lmap tap $taps {expr $floor}]
-  for {set round 0} {$round < 6} {incr round} {
+  # The rounds go on until no tap changes, or twelve: run 113's tree step stopped after six
+  # with a tap 36 ps under its target
+  for {set round 0} {$round < 12} {incr round} {
     set before $now
     set added [lmap tap $taps {expr 0}]
     for {set index 0} {$index < [llength $taps]} {incr index} {
@@ -360,8 +386,11 @@ proc balance_taps {taps target} {
       set share [expr {$round ? 1.0 : 0.8}]
       set more [expr {int(round($share * $missing / ([lindex $units $index] + [pad_routed_ps])))}]
       if {$missing < $::env(CLOCK_TOLERANCE_PS) || $more < 1} { continue }
+      # The cells stand at the tap, so that the wire to it stays on the chain's strong buffer.
+      # At the chain's start the first cell took the wire over: a tap of run 116's tree step
+      # went from 425.1 to 498.2 ps with one cell, and the balancing swung it between the two.
       set net [$input getNet]
-      lassign [driver_place $net] x y
+      lassign [centre_of $input] x y
       set head [list $input]
       for {set i 0} {$i < $more} {incr i} {
         # Names count on from the cells ever made, since a cell taken out leaves its number
@@ -376,9 +405,8 @@ proc balance_taps {taps target} {
     if {![llength [lsearch -all -not -exact $added 0]]} { break }
     set now [tap_latencies $taps $sink_lists]
 
-    # The first cell ahead of a load also takes over the wire to it, at the own nets' wire
-    # figure, so a round's gain can read low or even negative: the delay a cell is taken
-    # from the round, but never under the floor
+    # A round's gain can read low where the cells' jogs estimate at almost no wire, so the
+    # delay a cell is taken from the round, but never under the floor
     for {set index 0} {$index < [llength $taps]} {incr index} {
       set gain [expr {[lindex $now $index] - [lindex $before $index]}]
       set cells [lindex $added $index]
@@ -387,8 +415,76 @@ proc balance_taps {taps target} {
       }
     }
   }
+  set misses 0
   foreach tap $taps first $start last $now count $counts {
+    set routed [expr {$last + [pad_routed_ps] * $count}]
     utl::info FLW 967 [format "%s: %d delay cells, %.1f ps to %.1f ps, %.1f ps once routed (target %.1f ps)" \
-      [lindex $tap 0] $count $first $last [expr {$last + [pad_routed_ps] * $count}] $target]
+      [lindex $tap 0] $count $first $last $routed $target]
+    if {abs($routed - $target) > $::env(CLOCK_TOLERANCE_PS)} { incr misses }
   }
+  if {$misses} {
+    utl::warn FLW 976 "$misses of [llength $taps] taps end more than $::env(CLOCK_TOLERANCE_PS) ps from the target."
+  }
+  return [lmap last $now count $counts {expr {$last + [pad_routed_ps] * $count}}]
+}
+
+# Core clock arrival at SS by the instance that holds each sink, in the log and in the
+# reports folder. A slice's flops count at its pin's arrival and the mean depth of its tree
+# (SLICE_VIEWS), since the top sees the slice as one cell.
+proc report_clock_groups {label} {
+  estimate_clock_parasitics
+  sta::worst_slack_cmd max
+  set inside 0.0
+  if {[info exists ::env(SLICE_VIEWS)] && [file exists $::env(SLICE_VIEWS)/gme_slice_slow.latency]} {
+    set file [open $::env(SLICE_VIEWS)/gme_slice_slow.latency]
+    set inside [expr {[string trim [read $file]] + \
+      ([info exists ::env(CLOCK_SLICE_INSIDE_ROUTED_PS)] ? $::env(CLOCK_SLICE_INSIDE_ROUTED_PS) : 0)}]
+    close $file
+  }
+  # The controller's own flops are those on the core clock's port buffer
+  set controller {}
+  set port [get_pins -quiet core_clk_port/Y]
+  if {$port ne ""} {
+    foreach cell [get_fanout -from $port -flat -levels 1 -only_cells] { lappend controller [get_full_name $cell] }
+  }
+  set blocks [expr {[info exists ::env(CTS_TRUNK_MASTERS)] ? $::env(CTS_TRUNK_MASTERS) : {}}]
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set name [get_full_name $pin]
+    set path [split $name /]
+    if {[dict exists $times core_clk slow]} {
+      set time [expr {[dict get $times core_clk slow] * 1e12}]
+    } elseif {[dict exists $times fab_clk slow]} {
+      dict lappend groups fab_clk [expr {[dict get $times fab_clk slow] * 1e12}]
+      continue
+    } else {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [lindex $path 0]]
+    set block [expr {[llength $path] == 2 && $inst ne "NULL" && [[$inst getMaster] getName] in $blocks}]
+    if {$block} {
+      set time [expr {$time + $inside}]
+    }
+    if {[join [lrange $path 0 end-1] /] in $controller} {
+      set group controller
+    } elseif {[string match *u_lockup* [lindex $path 0]]} {
+      set group lockups
+    } elseif {[llength $path] > 2 || $block} {
+      set group [lindex $path 0]
+    } else {
+      set group gme_top
+    }
+    dict lappend groups $group $time
+  }
+  set file [open $::env(REPORTS_DIR)/clock_groups_$label.tsv w]
+  puts $file "group\tsinks\tearliest_ps\tmean_ps\tlatest_ps"
+  foreach group [lsort [dict keys $groups]] {
+    set times [dict get $groups $group]
+    set line [format "%s\t%d\t%.1f\t%.1f\t%.1f" $group [llength $times] [tcl::mathfunc::min {*}$times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+    puts $file $line
+    utl::info FLW 979 "Clock groups $label: [join [split $line \t] { }]"
+  }
+  close $file
 }

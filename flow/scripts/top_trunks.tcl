@@ -16,20 +16,8 @@ set ::blocked [macro_boxes $halo]
 
 # The trunks leave the controller side by side along the south strip. On minimum width and
 # spacing the near trunks' first segments read 0.18 to 0.24 fF/um once routed, against 0.08
-# on the far trunk's segments, so each trunk net takes double width and spacing.
-set tech [$db getTech]
-set widths {}
-set spacings {}
-set lowest [[$tech findLayer [expr {[info exists ::env(MIN_ROUTING_LAYER)] ? $::env(MIN_ROUTING_LAYER) : "M2"}]] getRoutingLevel]
-set highest [[$tech findLayer [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : "M7"}]] getRoutingLevel]
-foreach layer [$tech getLayers] {
-  set level [$layer getRoutingLevel]
-  if {$level < $lowest || $level > $highest} { continue }
-  lappend widths [$layer getName] [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name trunk_2w2s -width $widths -spacing $spacings
-set trunk_rule [$block findNonDefaultRule trunk_2w2s]
+# on the far trunk's segments, so each trunk net takes double spacing.
+set trunk_rule [trunk_rule]
 
 proc free_x {x y} {
   foreach box $::blocked {
@@ -111,24 +99,57 @@ foreach entry $::trunk_clock_pins {
     [$inst getName] [expr {$stages + 1}] [expr {double($length) / $dbu}] $lockups]
 }
 
-# Match the trunks to the slowest at the slice pins
+# The trunks are matched to the slowest at the slice pins, and their flops land a slice
+# tree's depth later. The top's taps aim at that too, unless the latest core tap as built,
+# which no delay cell can speed up, stands more than CLOCK_TARGET_BELOW_LATEST_PS after it:
+# then everything aims at that much before the latest tap, the trunks included. In run 115
+# 57 of the top's 109 taps stood after the slices' flops (latest 611.3 ps against 462.5 ps).
+# Each tap's chain starts with a buffer at its spine node and its delay cells stand at the
+# tap, so a tap's latency as built is what it keeps if it gets no cell.
 set slowest 0.0
 foreach trunk $trunks {
   lassign $trunk name root first sink
   set slowest [expr {max($slowest, [mean_latency [list $sink] core_clk])}]
 }
-foreach trunk $trunks {
-  lassign $trunk name root first sink
-  pad_to ${name}_trunk $root [list $first] [list $sink] core_clk $slowest $::env(CLOCK_TRUNK_PAD_ROUTED_PS)
-}
-
-# The top's own flops, the lockups on the slice roots included, land with the slices' flops
 set file [open $::env(SLICE_VIEWS)/gme_slice_slow.latency]
-set inside [string trim [read $file]]
+set inside [expr {[string trim [read $file]] + \
+  ([info exists ::env(CLOCK_SLICE_INSIDE_ROUTED_PS)] ? $::env(CLOCK_SLICE_INSIDE_ROUTED_PS) : 0)}]
 close $file
 set target [expr {$slowest + $inside}]
-utl::info FLW 965 [format "Slice pins at %.1f ps, slice flops %.1f ps inside, so the top's flops aim at %.1f ps." \
-  $slowest $inside $target]
+utl::info FLW 965 [format "Slice pins at %.1f ps, slice flops %.1f ps inside, at %.1f ps." $slowest $inside $target]
+
+if {[info exists ::clock_taps] && [llength $::clock_taps]} {
+  set sink_lists [lmap tap $::clock_taps {sinks_below [list [lindex $tap 1]]}]
+  set built [tap_latencies $::clock_taps $sink_lists]
+  set core {}
+  foreach tap $::clock_taps time $built sinks $sink_lists {
+    if {[lindex $tap 2] eq "core_clk"} { lappend core [list [lindex $tap 0] $time [llength $sinks]] }
+  }
+  set core [lsort -real -decreasing -index 1 $core]
+  foreach entry [lrange $core 0 9] {
+    utl::info FLW 981 [format "Latest core taps as built: %s at %.1f ps, %d sinks" {*}$entry]
+  }
+  lassign [lindex $core 0] last latest
+  if {[info exists ::env(CLOCK_TARGET_BELOW_LATEST_PS)] && \
+      $latest - $::env(CLOCK_TARGET_BELOW_LATEST_PS) > $target + $::env(CLOCK_TOLERANCE_PS)} {
+    set target [expr {$latest - $::env(CLOCK_TARGET_BELOW_LATEST_PS)}]
+    utl::info FLW 978 [format "The top's latest core tap %s at %.1f ps sets the target at %.1f ps." $last $latest $target]
+  }
+  if {[info exists ::env(CLOCK_INSERTION_DESIGN_PS)] && \
+      max($latest, $target) + $::env(CLOCK_TAP_SPREAD_PS) > $::env(CLOCK_INSERTION_DESIGN_PS)} {
+    utl::warn FLW 982 [format "Latest core tap at %.1f ps and target at %.1f ps leave the insertion over %s ps." \
+      $latest $target $::env(CLOCK_INSERTION_DESIGN_PS)]
+  }
+  balance_taps $::clock_taps $target
+}
+
+# A tree study leaves the trunks as built
+if {![info exists ::env(CTS_TREE_ONLY)] || !$::env(CTS_TREE_ONLY)} {
+  foreach trunk $trunks {
+    lassign $trunk name root first sink
+    pad_to ${name}_trunk $root [list $first] [list $sink] core_clk [expr {$target - $inside}] $::env(CLOCK_TRUNK_PAD_ROUTED_PS)
+  }
+}
 set ::clock_target $target
 set trunk_inputs [lmap trunk $trunks {lindex $trunk 2}]
 proc tapped {name} {
@@ -164,10 +185,6 @@ foreach {root clock} $roots {
   pad_to $label $root $loads [sinks_below $loads] $clock $target
 }
 
-# Regional taps of the top's own roots, each delayed to the same target
-if {[info exists ::clock_taps] && [llength $::clock_taps]} {
-  balance_taps $::clock_taps $target
-}
 
 detailed_placement
 global_connect
