@@ -306,8 +306,8 @@ the south spine's 52 to 60 ps stages. Its four stages carry the taps of the broa
 issue stages along the north strip, under the 512-bit broadcast buses, and we have not
 measured its nets' capacitance yet.
 
-The clock report on run 121's routed database (func at SS; the other modes and corners were
-still running when this record was written):
+The clock report on run 121's routed database (func at SS; at FF and in shift it had not
+finished when this record was written):
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +381,17 @@ slices' earliest. What sets the insertion and the skew now is the width change a
 the north spine (broadcast and issue stage, regions 8 to 11 of the north band) routed 39 to
 107 ps later than D's balancing assumed, and the far trunk 46 ps later.
 
+In capture at SS the insertion reads 637.8 ps, 0.2 ps over func, since the capture pulses now
+pass the same gate and root cell. The capture skew is 206.2 ps: the fabric's flops, whose taps
+were balanced on ``fab_clk``, take ``core_clk`` through the fabric root's pin C in capture and
+land from 431.7 ps (the fabric reset synchronizer and the CSR's crossing counters), 45 to 70 ps
+ahead of where their functional balancing put them.
+
 What is open
 ------------
+
+* The fabric taps need balancing to the target plus the offset between the fabric root's
+  capture input (pin C) and its functional one (pin B1), measured in each run.
 
 * Design F has been through its tree step and global route (run 122: taps within 11.1 ps of a
   522.0 ps target, trunks 267.9 to 278.1 ps, setup +2.6 ps and hold +6.4 ps after the tree
