@@ -384,8 +384,8 @@ the north spine (broadcast and issue stage, regions 8 to 11 of the north band) r
 In capture at SS the insertion reads 637.8 ps, 0.2 ps over func, since the capture pulses now
 pass the same gate and root cell. The capture skew is 206.2 ps: the fabric's flops, whose taps
 were balanced on ``fab_clk``, take ``core_clk`` through the fabric root's pin C in capture and
-land from 431.7 ps (the fabric reset synchronizer and the CSR's crossing counters), 45 to 70 ps
-ahead of where their functional balancing put them.
+land from 431.7 ps (the fabric reset synchronizer and the CSR's crossing counters), 37 to 43 ps
+ahead of their functional arrival (474.7 and 489.4 ps in func).
 
 What is open
 ------------
