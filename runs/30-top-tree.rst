@@ -303,8 +303,11 @@ Arrival at SS at each stage's output, tree-step estimate against routed (extract
 F's own-width figure holds on the trunks and the south spine, within 10 ps at the slice pins.
 The north spine reads 59 to 68 ps a stage routed against 46 to 52 by F's estimate, on M4 like
 the south spine's 52 to 60 ps stages. Its four stages carry the taps of the broadcast and
-issue stages along the north strip, under the 512-bit broadcast buses, and we have not
-measured its nets' capacitance yet.
+issue stages along the north strip, under the 512-bit broadcast buses. Extracted, the north
+spine's nets read 0.117 to 0.129 fF/um of their pins' distance, the south spine's 0.088 to
+0.115 and the far trunk's 0.080 to 0.108, against the 0.085 of the estimate. Each spine node
+also carries 9 to 20 fF of pins, mostly the BUFx12f inputs of the spine-node buffers (2.26 fF
+each), which a smaller buffer there would cut.
 
 The clock report on run 121's routed database (func at SS; at FF and in shift it had not
 finished when this record was written):
@@ -397,6 +400,6 @@ What is open
   522.0 ps target, trunks 267.9 to 278.1 ps, setup +2.6 ps and hold +6.4 ps after the tree
   step's repair, no overflow), but its global route's setup repair ended at -138.6 ps at
   ``u_slice3/bcast_data[242]`` (-38.0 ps in D), and it has not been routed.
-* The north spine's routed figure, which F's estimate misses by up to 55 ps, needs its own
-  measurement before the next tree step.
+* The spines' wire figure (0.117 to 0.129 fF/um on the north spine once routed) and a smaller
+  spine-node buffer, before the next tree step.
 * Item 4 of the issue, and the hold ECO and sign-off of any of these designs.
