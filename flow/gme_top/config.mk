@@ -127,6 +127,11 @@ export CLOCK_OWN_WIRE_RC        = 0.0213 0.133
 # cells stand at the root and routed within 0.5 ps of their estimate.
 export CLOCK_TRUNK_WIRE_RC      = 0.0204 0.085
 export CLOCK_TRUNK_PAD_ROUTED_PS = 0
+# The north spine and the chains off it, beside the broadcast buses (clock_balance.tcl): the
+# spine's nets read 0.117 to 0.129 fF/um once routed (run 121)
+export CLOCK_NORTH_WIRE_RC      = 0.0204 0.123
+# Each tap's chain starts with this buffer at its spine node (top_taps.tcl)
+export CLOCK_CHAIN_NODE_BUFFER  = BUFx8_ASAP7_75t_L
 # The top's spines and chains take the same rule and figure (top_taps.tcl). Every flop aims at
 # the slices' flops, or at 50 ps before the top's latest core tap as built if that is later
 # (top_trunks.tcl): the latest sink then stands about 15 ps after that tap's mean, and the
@@ -136,7 +141,9 @@ export CLOCK_TARGET_BELOW_LATEST_PS = 50
 export CLOCK_TAP_SPREAD_PS          = 15
 export CLOCK_INSERTION_DESIGN_PS    = 580
 # The slice view's mean latency (222.4 ps at SS) is taken at the slice's own clock pin slew.
-# Behind the routed trunks the slices' flops sat 244.2 to 247.6 ps after their pins (run 113).
+# Behind the routed trunks the slices' flops sat 244.2 to 247.6 ps after their pins at minimum
+# width (run 113), and 244.4 to 247.8 ps at the trunk rule's own width and double spacing
+# (run 121).
 export CLOCK_SLICE_INSIDE_ROUTED_PS = 24
 # Lockup latches between slices hang on the sending slice's trunk end (clock_prepare.tcl)
 export CTS_LOCKUP_MASTERS       = DLLx*_ASAP7_75t_*
@@ -144,9 +151,11 @@ export CLOCK_LOCKUP_BUFFER      = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER       = BUFx2_ASAP7_75t_L
 export CLOCK_TOLERANCE_PS       = 8
 export CLOCK_PAD_MIN_GAIN_PS    = 16
-# Each delay cell of a chain routes about 4 ps slower than its estimate (runs 54 and 57); counted,
-# the drain's gate clones' flops spread over about 86 ps instead of 107 once routed (run 62)
-export CLOCK_PAD_ROUTED_PS      = 4
+# With the delay cells at their tap (design D on), each routed within 0.1 ps of its estimate
+# (1,213 cells of run 121: +0.1 ps on average, 0.6 ps standard deviation), so none is allowed
+# for. The 4 ps a cell of runs 54 and 57 came from chains whose cells stood at the spine node,
+# where the last cell drove the wire to the tap.
+export CLOCK_PAD_ROUTED_PS      = 0
 export CLOCK_RAM_BUFFER         = BUFx8_ASAP7_75t_L
 export CLOCK_RAM_CLOCK          = core_clk
 export TRUNK_ROOTS              = clk_core core_clk clk_fab fab_clk
@@ -159,7 +168,10 @@ export CTS_CASE_ANALYSIS        = test_mode 0
 # each clock gate cloned into every region it serves, and the builder makes only the trees
 # below the taps and gates
 export CLOCK_TAPS_TCL           = $(FLOW_SCRIPTS)/top_taps.tcl
-export CLOCK_TAP_ROOTS          = clk_core core_clk clk_fab fab_clk clk_slice* core_clk
+# The fabric's taps are balanced on core_clk, which reaches them through the fabric root's
+# capture input: balanced on fab_clk, they landed 37 to 43 ps ahead of the core in capture
+# (run 121). In func fab_clk has no flop of core_clk to meet.
+export CLOCK_TAP_ROOTS          = clk_core core_clk clk_fab core_clk clk_slice* core_clk
 export CLOCK_TAP_BUFFER         = BUFx12f_ASAP7_75t_L
 export CLOCK_PORT_BUFFERS       = core_clk test_clk fab_clk
 # The controller's root cells and the gates ahead of them at the low threshold (top_taps.tcl)

@@ -44,6 +44,7 @@ proc centre_of {iterm} {
 # slice trunks run on a rule of their own and take CLOCK_TRUNK_WIRE_RC.
 if {![info exists ::own_clock_nets]} { set ::own_clock_nets {} }
 if {![info exists ::trunk_clock_nets]} { set ::trunk_clock_nets {} }
+if {![info exists ::north_clock_nets]} { set ::north_clock_nets {} }
 
 proc own_clock_net {net} {
   lappend ::own_clock_nets [$net getName]
@@ -52,6 +53,15 @@ proc own_clock_net {net} {
 
 proc trunk_clock_net {net} {
   lappend ::trunk_clock_nets [$net getName]
+  return $net
+}
+
+# The north spine and the chains off it run on M4 beside the broadcast buses of the north
+# strip. Routed, the spine's nets read 0.117 to 0.129 fF/um of their pins' distance against the
+# far trunk's 0.080 to 0.108, and its stages 59 to 68 ps against 46 to 52 by the trunks' figure
+# (run 121), so they take a figure of their own (CLOCK_NORTH_WIRE_RC).
+proc north_clock_net {net} {
+  lappend ::north_clock_nets [$net getName]
   return $net
 }
 
@@ -124,20 +134,30 @@ proc clock_net_models {names resistance capacitance} {
   return $models
 }
 
-# Placement parasitics with the trunks at CLOCK_TRUNK_WIRE_RC, the hooks' other clock nets
+# Placement parasitics with the north spine and its chains at CLOCK_NORTH_WIRE_RC, the trunks
+# at CLOCK_TRUNK_WIRE_RC, the hooks' other clock nets
 # at CLOCK_OWN_WIRE_RC and every other clock net at the level's clock wire figure. The
 # estimator takes one clock figure for all clock nets, so each class is estimated at its own
 # figure first, its reduced models are kept, and they are set again over a last estimate
 # of all nets at the builder's figure.
 proc estimate_clock_parasitics {} {
   set classes {}
-  set trunks [expr {[info exists ::env(CLOCK_TRUNK_WIRE_RC)] ? $::trunk_clock_nets : {}}]
+  set north [expr {[info exists ::env(CLOCK_NORTH_WIRE_RC)] ? $::north_clock_nets : {}}]
+  if {[llength $north]} {
+    lappend classes [list $north {*}$::env(CLOCK_NORTH_WIRE_RC)]
+  }
+  set trunks {}
+  if {[info exists ::env(CLOCK_TRUNK_WIRE_RC)]} {
+    foreach name $::trunk_clock_nets {
+      if {$name ni $north} { lappend trunks $name }
+    }
+  }
   if {[llength $trunks]} {
     lappend classes [list $trunks {*}$::env(CLOCK_TRUNK_WIRE_RC)]
   }
   set own {}
   foreach name $::own_clock_nets {
-    if {$name ni $trunks} { lappend own $name }
+    if {$name ni $trunks && $name ni $north} { lappend own $name }
   }
   if {[info exists ::env(CLOCK_OWN_WIRE_RC)] && [llength $own]} {
     lappend classes [list $own {*}$::env(CLOCK_OWN_WIRE_RC)]

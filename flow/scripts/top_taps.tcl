@@ -10,6 +10,10 @@ set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set region_width [expr {round($::env(CLOCK_REGION_UM) * $dbu)}]
 set region_rows [lmap y $::env(CLOCK_REGION_ROWS) {expr {round($y * $dbu)}}]
 set chain_master [$db findMaster $::env(TRUNK_BUFFER)]
+# The buffer at a spine node that starts each tap's chain. As a BUFx12f (2.26 fF) it gave each
+# spine node 9 to 20 fF of pins (run 121).
+set node_master [$db findMaster [expr {[info exists ::env(CLOCK_CHAIN_NODE_BUFFER)] ? \
+  $::env(CLOCK_CHAIN_NODE_BUFFER) : $::env(TRUNK_BUFFER)}]]
 set tap_master [$db findMaster $::env(CLOCK_TAP_BUFFER)]
 set step [expr {round($::env(TRUNK_STEP_UM) * $dbu)}]
 set halo [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
@@ -277,6 +281,7 @@ foreach {root clock} $tap_roots {
       incr x $step
       incr stage
       set net [place_buffer $chain_master "${root_label}_spine_${spine}_$stage" $net $x $y 1]
+      if {$spine eq "north"} { north_clock_net $net }
       dict lappend spines $spine [list $x $y $net]
     }
   }
@@ -306,7 +311,9 @@ foreach {root clock} $tap_roots {
         set x $tap_x
         set y [expr {$node_y + ($tap_y > $node_y ? 1 : -1) * ($along - $across)}]
       }
-      set net [place_buffer $chain_master "${root_label}_chain_${group}_$stage" $net $x $y 1]
+      set master [expr {$stage ? $chain_master : $node_master}]
+      set net [place_buffer $master "${root_label}_chain_${group}_$stage" $net $x $y 1]
+      if {$spine eq "north"} { north_clock_net $net }
     }
 
     # The tap itself, with the region's loads

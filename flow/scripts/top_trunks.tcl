@@ -119,6 +119,11 @@ set target [expr {$slowest + $inside}]
 utl::info FLW 965 [format "Slice pins at %.1f ps, slice flops %.1f ps inside, at %.1f ps." $slowest $inside $target]
 
 if {[info exists ::clock_taps] && [llength $::clock_taps]} {
+  # The fabric's taps are timed on core_clk (CLOCK_TAP_ROOTS), which reaches them through the
+  # fabric root's capture input only with test_mode free, so the tree step's case analysis is
+  # lifted while the taps are measured and balanced. core_clk takes no other path with it free.
+  set lifted [expr {[info exists ::env(CTS_CASE_ANALYSIS)] ? $::env(CTS_CASE_ANALYSIS) : {}}]
+  foreach {port value} $lifted { unset_case_analysis [get_ports $port] }
   set sink_lists [lmap tap $::clock_taps {sinks_below [list [lindex $tap 1]]}]
   set built [tap_latencies $::clock_taps $sink_lists]
   set core {}
@@ -141,6 +146,7 @@ if {[info exists ::clock_taps] && [llength $::clock_taps]} {
       $latest $target $::env(CLOCK_INSERTION_DESIGN_PS)]
   }
   balance_taps $::clock_taps $target
+  foreach {port value} $lifted { set_case_analysis $value [get_ports $port] }
 }
 
 # A tree study leaves the trunks as built
