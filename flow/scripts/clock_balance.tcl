@@ -134,12 +134,12 @@ proc clock_net_models {names resistance capacitance} {
   return $models
 }
 
-# Placement parasitics with the north spine and its chains at CLOCK_NORTH_WIRE_RC, the trunks
-# at CLOCK_TRUNK_WIRE_RC, the hooks' other clock nets
-# at CLOCK_OWN_WIRE_RC and every other clock net at the level's clock wire figure. The
-# estimator takes one clock figure for all clock nets, so each class is estimated at its own
-# figure first, its reduced models are kept, and they are set again over a last estimate
-# of all nets at the builder's figure.
+# Placement parasitics with the north spine and its chains at CLOCK_NORTH_WIRE_RC, the other
+# trunk-rule nets at CLOCK_TRUNK_WIRE_RC, the hooks' other clock nets at CLOCK_OWN_WIRE_RC and
+# every other clock net at the level's clock wire figure. The estimator takes one clock
+# figure for all clock nets, so each class is estimated at its own figure first, its reduced
+# models are kept, and they are set again over a last estimate of all nets at the builder's
+# figure.
 proc estimate_clock_parasitics {} {
   set classes {}
   set north [expr {[info exists ::env(CLOCK_NORTH_WIRE_RC)] ? $::north_clock_nets : {}}]
