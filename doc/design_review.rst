@@ -330,7 +330,10 @@ three edges of its own clock. Every row is open until the specification answers 
        and pin B) rather than move the fabric taps, which would undo the functional match.
      - fixed. The fabric taps are balanced in functional mode. The fabric flops' capture offset
        is 33.0 ps before, 13.0 ps with the RVT cells and 0.3 ps with the flow items, with the
-       capture pulses on pin C of an AO221 (RTL freeze)
+       capture pulses on pin C of an AO221 (RTL freeze). Changed since: routed, the fabric
+       flops landed 37 to 43 ps ahead of the core in capture (run 121), and from tree design G
+       on the fabric taps are balanced on ``core_clk`` through pin C (Clocking, Insertion and
+       skew)
    * - 19
      - Test clocking, Roots, and Clocking, Phase separation
      - The shift path changed too. The OR2x2 ahead of the root is gone, the core roots take

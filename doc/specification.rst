@@ -1248,6 +1248,14 @@ gates directly. Every tap of flops, every gate and every run RAM branch is then 
 common target with BUFx2 cells that stand at the tap, and the trunks are matched to it. The
 target is the slices' mean flop latency behind the slowest trunk, unless the top's latest tap
 as built stands more than 50 ps after it, in which case the target is 50 ps before that tap.
+The fabric's taps are delayed on ``core_clk``, which reaches them through the fabric root's
+capture input (pin C): in capture the fabric flops share ``core_clk`` with the core flops and
+count in its skew, while in functional mode ``fab_clk`` meets no flop of ``core_clk`` but
+through the crossings. Balanced on ``fab_clk``, they landed 37 to 43 ps ahead of the core in
+capture (run 121). Their functional insertion on ``fab_clk`` is then whatever its own port
+path gives, the same for every fabric flop. The buffer that starts each chain at its spine
+node is a BUFx8 (0.82 fF of input) rather than a BUFx12f (2.26 fF), since the spine nodes
+carried 9 to 20 fF of pins, mostly those inputs (run 121).
 
 With the tap's wire on the spine, the first delay cell of a tap took that wire over, which
 sped up every other tap on the node. In the release 1.1 build a tap without cells read up to
@@ -1318,7 +1326,15 @@ that their capacitance does not depend on their neighbours: at minimum spacing t
 trunks' first segments, which leave the controller side by side, read 0.18 to 0.24 fF/um once
 routed against 0.08 on the far trunk. They keep the layers' own width, since at double width
 the router could not clear the rect-only rule at their vias. They are estimated at 20.4 ohm/um
-and 0.085 fF/um of their pins' distance, the far trunk's routed figure. The delay-cell nets and the other short nets that the flow draws read 21.3 ohm/um
+and 0.085 fF/um of their pins' distance, the far trunk's routed figure. The north spine and
+the chains off it run on M4 beside the broadcast buses of the north strip, and read 0.117 to
+0.129 fF/um (the spine) and 0.100 to 0.145 fF/um (the chains) once routed, against 0.078 to
+0.118 fF/um for the chains of the other bands (run 121), so they are estimated at 0.123 fF/um;
+at the trunks' figure the north spine's stages read 46 to 52 ps against 59 to 68 ps routed, and its taps up to 78 ps
+late. The delay cells stand on one spot at their tap and routed at their estimate (1,213 cells
+of run 121: +0.1 ps a cell on average, 0.6 ps standard deviation), so the balancing allows
+nothing for their routing; the 4 ps a cell that it allowed before came from chains whose cells
+stood at the spine node, where the last cell drove the wire to the tap. The delay-cell nets and the other short nets that the flow draws read 21.3 ohm/um
 and 0.133 fF/um (run 36, 6,011 um of two-pin nets). The tree builder's leaf nets run
 mostly on M2 and M3: 70.7 ohm/um and 0.181 fF/um of their pins' bounding box, which their
 Steiner lengths exceed, close to the platform's clock figure of 51.4 ohm/um and 0.145 fF/um.

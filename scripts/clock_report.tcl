@@ -27,6 +27,28 @@ proc sinks {} {
   return $found
 }
 
+# Clock pins of the RAMs, which the insertion and skew cover with the flops. all_registers
+# gives the register file's read clock and not its write clock, so the pins are named by master.
+set ram_clock_pins {fakeram7_2048x39 {clk} fakeregfile_128x64 {rclk wclk}}
+
+proc ram_pins {} {
+  set found {}
+  foreach inst [get_cells -hierarchical *] {
+    set master [get_property $inst ref_name]
+    if {![dict exists $::ram_clock_pins $master]} {
+      continue
+    }
+    foreach name [dict get $::ram_clock_pins $master] {
+      set pin [get_pins -quiet [get_full_name $inst]/$name]
+      if {$pin eq ""} {
+        error "[get_full_name $inst] ($master) has no pin $name"
+      }
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
 proc is_lockup {pin} {
   string match DLL* [get_property [$pin instance] ref_name]
 }
@@ -56,8 +78,8 @@ proc controller_flops {} {
   return $found
 }
 
-# Insertion and skew of core_clk over every flop of both levels behind the root cells, and
-# the split at the slice pins. The controller's own flops ahead of the root cells (the capture
+# Insertion and skew of core_clk over every flop and RAM clock pin of both levels behind the
+# root cells, and the split at the slice pins. The controller's own flops ahead of the root cells (the capture
 # handshake and the mode synchronizers) are a group of their own.
 proc core_clock {mode corner slices} {
   set late {}
@@ -69,7 +91,9 @@ proc core_clock {mode corner slices} {
   set ahead [controller_flops]
   set table [open [file join $::work core_${mode}_$corner.tsv] w]
   puts $table "clock_pin\tlate_ps\tearly_ps\tgroup"
-  foreach pin [sinks] {
+  set rams [ram_pins]
+  set ram_count 0
+  foreach pin [concat [sinks] $rams] {
     if {[clock_names $pin] ne "core_clk"} {
       continue
     }
@@ -90,11 +114,17 @@ proc core_clock {mode corner slices} {
     }
     lappend late $max
     lappend early $min
-    puts $table [format "%s\t%.1f\t%.1f\troots" $name $max $min]
+    set kind roots
+    if {$pin in $rams} {
+      set kind ram
+      incr ram_count
+    }
+    puts $table [format "%s\t%.1f\t%.1f\t%s" $name $max $min $kind]
     set path [split $name /]
     dict lappend by_group [expr {[llength $path] > 2 ? [lindex $path 0] : "gme_top"}] $max
+    # The slice tree's share is the specification's, from the clock pin to a flop
     foreach slice $slices {
-      if {[string first $slice/ $name] == 0} {
+      if {$kind eq "roots" && [string first $slice/ $name] == 0} {
         dict lappend by_slice $slice $max
       }
     }
@@ -120,7 +150,11 @@ proc core_clock {mode corner slices} {
   set prefix ${mode}_${corner}
   set insertion [tcl::mathfunc::max {*}$late]
   set skew [expr {$insertion - [tcl::mathfunc::min {*}$late]}]
-  set results [list ${prefix}_core_flops [llength $late] ${prefix}_core_insertion_ps [format %.1f $insertion] \
+  if {$ram_count != [llength $rams]} {
+    error "$mode: [expr {[llength $rams] - $ram_count}] of [llength $rams] RAM clock pins get no core_clk"
+  }
+  set results [list ${prefix}_core_flops [expr {[llength $late] - $ram_count}] \
+    ${prefix}_core_ram_clock_pins $ram_count ${prefix}_core_insertion_ps [format %.1f $insertion] \
     ${prefix}_core_skew_ps [format %.1f $skew] ${prefix}_controller_flops [llength $controller]]
   if {[llength $controller]} {
     lappend results ${prefix}_controller_insertion_ps [format %.1f [tcl::mathfunc::max {*}$controller]] \

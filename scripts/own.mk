@@ -81,6 +81,8 @@ own-cases:
 		$(OWN_ROOT)/scripts/ir_report.tcl "gme_top func VDD drop [0-9][0-9]" || status=1; \
 	OWN_CASE=$(OWN_CASES)/clock_slice3_late.tcl OWN_MODES=shift OWN_CORNERS=slow $(OWN_CASE_RUN) clock_report \
 		$(OWN_ROOT)/scripts/clock_report.tcl "shift_ph3 to shift_ph0 [-0-9.]* ps apart" || status=1; \
+	OWN_CASE=$(OWN_CASES)/clock_ram_late.tcl OWN_MODES=func OWN_CORNERS=slow $(OWN_CASE_RUN) clock_report \
+		$(OWN_ROOT)/scripts/clock_report.tcl "func_slow_core_insertion 1[0-9][0-9][0-9]\.[0-9] ps, over 600 ps" || status=1; \
 	exit $$status
 
 # own-cases-final: the bad cases on the routed levels
