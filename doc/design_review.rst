@@ -815,10 +815,14 @@ for both ``core_clk`` and ``test_clk``.
      - Give the top's share to the slice ports and the slice's share from its ``scan_en``
        port, with 4.88 ns as their sum, once, and say which constraint set of each level
        carries it.
-     - answered in part. Shift and capture splits the 4.88 ns into 2.0 ns inside a slice,
+     - answered. Shift and capture splits the 4.88 ns into 2.0 ns inside a slice,
        held by the slice's flow constraints, and 2.88 ns in the top. The top's constraints
-       still hold the whole 4.88 ns to every endpoint. A 2.88 ns bound at the slice ports
-       needs a slice timing model that keeps ``scan_en`` as a checked pin, and is open
+       hold the whole 4.88 ns to every endpoint, and the slice's timing model keeps
+       ``scan_en`` as a checked pin whose setup time is the slice's own path (675.3 ps at SS),
+       so the top checks its tree and the slice's inside together against 4.88 ns. The top's
+       share is not checked apart: timed in shift at SS on run 121's routed top, the
+       ``scan_en_int`` tree reaches the slices' ``scan_en`` pins at 207.7 to 1,073.4 ps,
+       against its 2.88 ns
    * - 40
      - RTL freeze, and Clocking, Insertion and skew
      - With the flow as it stands (RVT cells, no ``fab_clk`` port buffer, near trunks padded
