@@ -818,7 +818,8 @@ for both ``core_clk`` and ``test_clk``.
      - answered. Shift and capture splits the 4.88 ns into 2.0 ns inside a slice,
        held by the slice's flow constraints, and 2.88 ns in the top. The top's constraints
        hold the whole 4.88 ns to every endpoint, and the slice's timing model keeps
-       ``scan_en`` as a checked pin whose setup time is the slice's own path (675.3 ps at SS),
+       ``scan_en`` as a checked pin, with a setup time (675.3 ps at SS) that stands for the slice's
+       own path from the pin,
        so the top checks its tree and the slice's inside together against 4.88 ns. The top's
        share is not checked apart: timed in shift at SS on run 121's routed top, the
        ``scan_en_int`` tree reaches the slices' ``scan_en`` pins at 207.7 to 1,073.4 ps,
