@@ -330,7 +330,10 @@ three edges of its own clock. Every row is open until the specification answers 
        and pin B) rather than move the fabric taps, which would undo the functional match.
      - fixed. The fabric taps are balanced in functional mode. The fabric flops' capture offset
        is 33.0 ps before, 13.0 ps with the RVT cells and 0.3 ps with the flow items, with the
-       capture pulses on pin C of an AO221 (RTL freeze)
+       capture pulses on pin C of an AO221 (RTL freeze). Changed since: routed, the fabric
+       flops landed 37 to 43 ps ahead of the core in capture (run 121), and from tree design G
+       on the fabric taps are balanced on ``core_clk`` through pin C (Clocking, Insertion and
+       skew)
    * - 19
      - Test clocking, Roots, and Clocking, Phase separation
      - The shift path changed too. The OR2x2 ahead of the root is gone, the core roots take
@@ -812,10 +815,15 @@ for both ``core_clk`` and ``test_clk``.
      - Give the top's share to the slice ports and the slice's share from its ``scan_en``
        port, with 4.88 ns as their sum, once, and say which constraint set of each level
        carries it.
-     - answered in part. Shift and capture splits the 4.88 ns into 2.0 ns inside a slice,
+     - answered. Shift and capture splits the 4.88 ns into 2.0 ns inside a slice,
        held by the slice's flow constraints, and 2.88 ns in the top. The top's constraints
-       still hold the whole 4.88 ns to every endpoint. A 2.88 ns bound at the slice ports
-       needs a slice timing model that keeps ``scan_en`` as a checked pin, and is open
+       hold the whole 4.88 ns to every endpoint, and the slice's timing model keeps
+       ``scan_en`` as a checked pin, with a setup time (675.3 ps at SS) that stands for the slice's
+       own path from the pin,
+       so the top checks its tree and the slice's inside together against 4.88 ns. The top's
+       share is not checked apart: timed in shift at SS on run 121's routed top, the
+       ``scan_en_int`` tree reaches the slices' ``scan_en`` pins at 207.7 to 1,073.4 ps,
+       against its 2.88 ns
    * - 40
      - RTL freeze, and Clocking, Insertion and skew
      - With the flow as it stands (RVT cells, no ``fab_clk`` port buffer, near trunks padded
