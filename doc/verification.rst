@@ -180,7 +180,7 @@ run, and each has been seen to fail once on a bad input.
    * - insertion and skew
      - the budgets of *Specification*, section Insertion and skew, over every flop and RAM
        clock pin behind the root cells (the 66 clock pins of the 34 RAMs counted since the
-       clock report of run 124; before, flops only), and the per-group table of each mode and
+       clock report of run 123; before, flops only), and the per-group table of each mode and
        corner. A case with 700 ps more on the wires to the two run RAMs' clock pins must
        fail on insertion
      - clock tree

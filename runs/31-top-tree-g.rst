@@ -1,12 +1,14 @@
 The top's tree, design G: calibrated north wires, delay cells at their estimate, the fabric on core_clk
 =======================================================================================================
 
-This record covers runs 123 and 124, design G of issue *Clock distribution at its targets*,
+This record covers run 123, design G of issue *Clock distribution at its targets*,
 items 1 and 2, with the fabric taps of reviewer finding 4. It was built in a scratch build of
 branch ``issue19-g`` from the placement of runs 117 to 122 (``3_place`` of the current RTL) and
 the slice of the release 1.1 build, by stage through the tree step, global route, the sign-off
-modes' repair on the global routes, detailed route, the hold ECO and the final stage, with the
-top's flow at eight threads from detailed routing on (four before).
+modes' repair on the global routes and detailed route, with the top's flow at eight threads
+from detailed routing on (four before). The clock report (that of 3de4cdd, which counts the RAM clock pins)
+ran on the detailed route, exported with OpenROAD's extraction as the flow's final stage does,
+before the hold ECO.
 
 What run 121 showed
 -------------------
@@ -150,3 +152,188 @@ global routes. The repair of the sign-off modes on the global routes ends at -23
 The detailed route started from there, although global route's setup did not meet, since the
 tree is judged on its wires once routed and the hold ECO repairs setup on the extracted
 layout.
+
+Detailed route (run 123)
+------------------------
+
+14,722 violations after the first pass, none after the 34th iteration, in 100 minutes at
+eight threads (peak 39.6 GB; run 121: 86 minutes, 26 GB). Each spine, chain, tap and trunk
+buffer timed at SS, tree-step estimate against extracted (the same script on both databases),
+in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - estimate
+     - routed
+     - routed less estimate
+   * - south spine, stages 1 to 4
+     - 165.8 to 303.2
+     - 164.3 to 316.9
+     - -1.5 to +13.7
+   * - north spine, stages 1 to 4
+     - 221.8 to 377.9
+     - 240.3 to 404.0
+     - +13.9 to +26.1
+   * - slice 3's trunk, its last stage
+     - 296.1
+     - 307.1
+     - +11.0
+   * - slice pins 0 to 3
+     - 291.4 to 304.0
+     - 295.3 to 309.7
+     - +2.5 to +11.5
+   * - the 57 taps' buffers
+     -
+     -
+     - mean +9.7; the north band's taps +20.2 to +28.1
+   * - the top's 4,848 flops behind the builder's buffers
+     -
+     -
+     - mean +10.9, of which +0.2 in their last net
+
+The north figure takes the north taps' error from +78 ps (F's figure, run 121) to +20 to
++28 ps; 0.123 fF/um is still short for the north band. The builder's leaf nets route at their
+estimate.
+
+The clock report on that database (before the hold ECO), core clock at SS in func:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 17 17 17
+
+   * - group
+     - sinks
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+   * - u_slice0
+     - 3,114
+     - 526.3
+     - 543.3
+     - 575.3
+   * - u_slice1
+     - 3,114
+     - 530.7
+     - 547.7
+     - 579.7
+   * - u_slice2
+     - 3,114
+     - 540.6
+     - 557.6
+     - 589.6
+   * - u_slice3 (far)
+     - 3,114
+     - 536.3
+     - 553.4
+     - 586.1
+   * - u_broadcast
+     - 1,565
+     - 561.4
+     - 589.7
+     - 601.7
+   * - u_drain
+     - 3,659
+     - 558.1
+     - 584.9
+     - 604.5
+   * - u_issue
+     - 1,129
+     - 564.6
+     - 587.5
+     - 599.3
+   * - u_index (with the two run RAMs)
+     - 802
+     - 543.9
+     - 575.4
+     - 590.7
+   * - u_csr
+     - 765
+     - 571.0
+     - 578.1
+     - 592.6
+   * - controller
+     - 11
+     - 34.6
+     - 35.7
+     - 36.9
+   * - lockups
+     - 24
+     - 381.9
+     - 388.5
+     - 397.0
+
+A slice's sinks are its 3,098 flops and the 16 clock pins of its eight register files.
+
+Figures against the issue's targets (run 123, routed, before the hold ECO):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - SS
+     - FF
+   * - insertion at most 600 ps, func and capture
+     - 604.5 and 604.8 ps, missed
+     - 392.5 and 392.6 ps
+   * - skew at most 100 ps, func and capture, flops and RAM pins
+     - 78.2 and 78.3 ps, met
+     - 79.0 and 79.1 ps, met
+   * - trunks within 40 ps
+     - 295.5 to 310.0 ps, 14.4 ps apart, met
+     - 180.1 to 210.4 ps, 30.3 ps apart, met
+   * - port registers within 50 ps of their clock's mean
+     - core 38.1 ps (func and capture), fab 12.4 ps, met
+     - core 40.4 and 40.7 ps, fab 12.3 ps, met
+   * - shift phase separation at least 800 ps, chain crossings
+     - 830.6 ps, crossings 1,056.1 ps, met
+     - 876.5 ps, crossings 1,031.1 ps, met
+   * - slice tree, the specification's 250 ps share
+     - 261.8 ps, missed
+     - 159.2 ps
+
+In capture the fabric's flops now land with the core: ``u_csr`` with the fabric's flops reads
+555.1 to 592.8 ps at SS, where the fabric reset synchronizer stood at 431.7 ps in run 121.
+Capture skew equals func skew within 0.1 ps.
+
+What sets the insertion
+-----------------------
+
+Three things add up to the 4.5 ps over the limit, and to the 24.5 ps over the 580 ps design
+figure:
+
+* **The balancing aims at the midpoint of early and late arrival.** The tree step measures each
+  tap with the sign-off command's port-budget procedure, which takes the latency midway between
+  the early and the late arrival, and the slice view's latency is taken the same way. The
+  clock report judges the late arrival, which the 5% late derate puts about 5% later, some
+  26 ps at a 522 ps target. The FLW-0982 warning compares that midpoint with the 580 ps design
+  figure, so it did not fire. Read again in a session of its own on the tree step's database
+  at the late arrival, the top's flops stood at 566.7 to 583.8 ps on average by group
+  (u_broadcast to u_csr), 36.9 to 51.3 ps after the 529.8 to 537.0 ps of the tree step's own
+  table. The derate explains about 26 ps of that; the rest is not yet explained. The routed
+  layout then adds the 10.9 ps above.
+* **The top lands after the slices.** By group the top's flops average 575.4 to 589.7 ps and the
+  slices' 543.3 to 557.6 ps, about 30 ps apart, where the balancing put them at the same
+  midpoint. Not yet read: how the slice view's midpoint latency plus 24 ps compares with
+  the slices' late arrival behind the routed trunks.
+* **The slices' register files are the slices' latest sinks.** In every slice the latest sink
+  is a register file's clock pin, 18.1 to 18.7 ps after the slice's latest flop (slice 2:
+  589.6 ps against 571.5 ps), the slice's RAM branches landing late as in run 121.
+
+So the insertion is met only by item 4 of the issue (the slice tree, its RAM branches among
+it) together with a target taken at the late arrival. Neither is in this run.
+
+What is open
+------------
+
+* The hold ECO of run 123's database and the final stage. The ECO's mode repairs ran (hold
+  buffers 8.29% of the cell area) and its full route was stopped unfinished at the end of the
+  session.
+* A target and warning taken at the late arrival, the offset between the top's and the slices'
+  flops, the north figure (0.123 fF/um reads 20 to 28 ps short), and the slice's RAM
+  branches and tree (item 4).
+* Setup: the global route's setup read with the tree step's clock figures (-54.9 ps on the
+  issue stage's control paths) has not been read on the routed database.

@@ -37,22 +37,20 @@ Main has moved on from the release with work on the next job, clock distribution
 targets (issue table below), none of it yet through a clean run or sign-off: a clock controller
 whose functional and capture clocks pass the same gate and root cell, with its bench,
 clock-edge test, shift simulation, specification and two independent readings of the changed
-specification; and a new top clock tree (run record *The top's tree: spine-node buffers, delay
-cells at the tap, and the target*). In that tree each tap's chain starts with a buffer at its
-spine node, the delay cells stand at their tap, the trunks, spines and chains run at double
-spacing with their own wire figure, the drain's column gates are split like its output gate,
-and the target follows the slices or the top's latest tap. By stage, on one placement of the
-current RTL with the release's slice, its tree step reads every tap within 10.7 ps of the
-target and the four trunks within 6.3 ps of each other by estimate (runs 119 and 120). In
-release 1.1 the trunks routed 46.2 ps apart and the early outliers 50 to 100 ps ahead of their
-groups. Its double-width rule did
-not route clean (rect-only violations at the vias), so main now carries the rule at the layers'
-own width (design F), which has been through its tree step and global route only (run 122).
-Design D's tree routed at the own width, before any hold ECO, reads an insertion of 637.6 ps
-and a skew of 163.1 ps in func at SS (run 121), since it had been balanced on the double-width
-figure and the north spine routes up to 55 ps slower than F's figure, so it is a measurement of
-the wires and not yet a result. A `make signoff` of main therefore builds a controller and a
-tree that no flow has run to the end yet. The RTL was
+specification; and a new top clock tree (run records *The top's tree: spine-node buffers, delay
+cells at the tap, and the target* and *The top's tree, design G*). In that tree each tap's chain
+starts with a BUFx8 at its spine node, the delay cells stand at their tap and are counted at
+their estimate, the trunks, spines and chains run at double spacing with wire figures measured
+on a routed run (the north band's its own), the drain's column gates are split like its output
+gate, the fabric's taps are balanced on `core_clk` through the fabric root's capture input, and
+the target follows the slices or the top's latest tap. The clock report now counts the 66 RAM
+clock pins with the flops, as the limits name them. Design G, routed by stage on one
+placement of the current RTL with the release's slice and timed before the hold ECO (run 123),
+reads a skew of 78.2 ps at SS and 79.0 ps at FF in func and capture, trunks 14.4 ps apart at SS and 30.3 ps at FF, port
+registers within 40.7 ps of their clock's mean and 830.6 ps of shift phase separation, all met,
+and an insertion of 604.5 ps at SS, 4.5 ps over the limit. Its hold ECO and final stage did not
+finish in the session. A `make signoff` of main therefore builds a controller and a tree that
+no flow has run to the end yet. The RTL was
 frozen at 93e14b6; the changes since are listed with their reasons in the specification's RTL
 freeze section.
 
@@ -97,7 +95,7 @@ figure through a RAM is an estimate.
 | Closure to SIGNOFF PASS at both levels | closed, with listed misses. Done: slice outline at 54% and signed off again; top grid from a current budget, IR met from the bumps; M4 bars at the RAM rail vias (DRC passes); clock ports buffered; the tree step timing its own clock wires at their routed figure; lockups on the slice trunk ends through a buffer of their own; chains in tree order; the drain's gate clones driving their flops directly (enable setup met); every sign-off mode repaired on the global routes and again on the routed database; the threshold-voltage swap after the last route, with 13 ps of margin at the slice pins; AHB-Lite outputs registered; equiv and rtl pass; the top's size by unit; flat timing passes. A clean `make signoff` of 444129e ran to its end (runs 98 to 103): slice SIGNOFF PASS, top SIGNOFF OPEN on port skew alone, the own scripts pass but for the clock report's listed limits, and the hand-off reads back whole. Listed in `signoff/pending`, each after four tree designs: port skew at the drain's output registers (65.7 ps) and the clock report's skew (139.3 ps) and capture insertion (649.4 ps). A fifth design for the port skew, an ECO on the routed database, passed by stage (runs 104 to 106) and in the clean run of release 1.1 (run 111) |
 | Hand-off views, integration notes and release 1.0 | closed. `make handoff` with its views, read-backs and manifest, run in the release build (run 83); `signoff run --release` of both levels on that build (runs 84 and 85: slice SIGNOFF PASS, top SIGNOFF FAIL on port skew); the release note and the integration notes at the release build's figures; the second clean `make signoff` of 85bd5a7 repeated them (runs 87 to 92). The release build's timing models carry optimistic early clock-to-output arcs; since e86dcff the hand-off writes early models, and in the clean run of 444129e every view read back, each model within 0.1 ps of flat timing (run 103) |
 | Release 1.1: the top signed off with the routed port-skew ECO | closed. One clean `make -j2 signoff` of 4e92f9b (runs 107 to 114): slice SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks, port skew 32.2 ps against 50 ps); `signoff run --release` on that build: SIGNOFF PASS at both levels (29 and 30 checks), so 4e92f9b is release 1.1. The stale `gme_top:clocks` row is gone and the `clock_report` row carries run 113's figures, the functional insertion (600.4 ps) among its misses. The two margins that the ECO thinned (setup +13.7 ps, flat hold +0.7 ps) run through no cell of the ECO, and were left (run record *Release 1.1*). The own clock report still fails on its listed limits |
-| Clock distribution at its targets: skew at most 100 ps and insertion at most 600 ps in every mode | open, in progress on main, none of it through a clean run yet. Item 3: the controller's functional and capture clocks pass the same ICG and root cell, and the flow gives both cells LVT twins, with a bench and clock-edge test of mode changes with the clocks running, the specification's new tester rules and two independent readings of the changed specification in the design review (findings 15 to 42, all answered but 39 in part); the shift simulation passes on a placed netlist of the new RTL with a new check of the fabric root. Items 1 and 2: the causes of the near trunks' padding (run 115) and of the early outliers (the spine's wire figure and an unfinished balancing, run 116) found, and five tree designs (B to F) judged at the tree step (runs 117 to 122, record *The top's tree*). Run 121 routed design D's tree at the own width with no violations (insertion 637.6 ps, skew 163.1 ps, no group earlier than 474.5 ps), and the north spine's routed figure is the next question. Item 4 not started |
+| Clock distribution at its targets: skew at most 100 ps and insertion at most 600 ps in every mode | open, in progress on main, none of it through a clean run yet. Item 3: the controller's functional and capture clocks pass the same ICG and root cell, and the flow gives both cells LVT twins, with a bench and clock-edge test of mode changes with the clocks running, the specification's new tester rules and two independent readings of the changed specification in the design review (findings 15 to 42, all answered). Items 1 and 2: the causes of the near trunks' padding (run 115), of the early outliers (run 116) and of run 121's late north band, its fabric offset and its short delay-cell balancing found, and six tree designs (B to G) judged at the tree step (runs 117 to 123, records *The top's tree* and *The top's tree, design G*). Design G routed, before its hold ECO (run 123, f99d2d4): skew 78.2 ps at SS, 79.0 ps at FF, trunks 14.4 ps apart, port registers 40.7 ps, phase separation 830.6 ps, all met; insertion 604.5 ps at SS, missed by 4.5 ps, from a balancing aimed at the midpoint of early and late arrival, the top's flops landing about 30 ps after the slices', and the slices' RAM branches. The clock report counts the RAM clock pins since 3de4cdd. Item 4 (the slice tree, 261.8 ps against 250 ps, its register files 18 ps later still) not started |
 
 ## Using the repository
 
