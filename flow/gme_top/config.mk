@@ -128,8 +128,13 @@ export CLOCK_OWN_WIRE_RC        = 0.0213 0.133
 export CLOCK_TRUNK_WIRE_RC      = 0.0204 0.085
 export CLOCK_TRUNK_PAD_ROUTED_PS = 0
 # The north spine and the chains off it, beside the broadcast buses (clock_balance.tcl): the
-# spine's nets read 0.117 to 0.129 fF/um once routed (run 121)
-export CLOCK_NORTH_WIRE_RC      = 0.0204 0.123
+# spine's nets read 0.117 to 0.129 fF/um once routed (run 121). Estimated at 0.123 fF/um, its
+# four stages from the west spine routed 11.8% slower than estimated (202.7 against 226.6 ps,
+# run 123), about 20% on their wire's share of each stage.
+export CLOCK_NORTH_WIRE_RC      = 0.0204 0.148
+# The taps, trunks and RAM branches are balanced on their late arrival, which the clock report
+# judges (clock_balance.tcl). The slices' depth behind their pins above is a late figure too.
+export CLOCK_BALANCE_ARRIVAL    = late
 # Each tap's chain starts with this buffer at its spine node (top_taps.tcl)
 export CLOCK_CHAIN_NODE_BUFFER  = BUFx8_ASAP7_75t_L
 # The top's spines and chains take the same rule and figure (top_taps.tcl). Every flop aims at

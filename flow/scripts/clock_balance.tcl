@@ -263,6 +263,23 @@ proc sinks_below {loads} {
   return $sinks
 }
 
+# Rising arrival of each clock at a vertex at the slow corner, in seconds: the late arrival
+# where CLOCK_BALANCE_ARRIVAL is late, as the clock report judges insertion and skew, else the
+# midpoint of early and late that sign-off's port budgets take. At SS the late arrival of the
+# top's flops stood 7.9% after the midpoint (run 123), more than the 5% derate alone, so a
+# tree balanced to a midpoint target landed about 40 ps later than the target read.
+proc clock_times {vertex} {
+  if {[info exists ::env(CLOCK_BALANCE_ARRIVAL)] && $::env(CLOCK_BALANCE_ARRIVAL) eq "late"} {
+    set times {}
+    dict for {key time} [::clock_arrival::edges $vertex rise max] {
+      lassign $key clock corner edge
+      if {$edge eq "rise"} { dict set times $clock $corner $time }
+    }
+    return $times
+  }
+  return [::clock_arrival::at_vertex $vertex rise 1]
+}
+
 # Mean rising latency of some sinks at the slow corner, in ps, from the last timing update.
 # A large group is sampled, since every sink costs a lookup.
 proc sampled_latency {sinks clock samples} {
@@ -272,7 +289,7 @@ proc sampled_latency {sinks clock samples} {
   set seen 0
   foreach name $sinks {
     if {[incr seen] % $stride} { continue }
-    set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+    set times [clock_times [lindex [[get_pins $name] vertices] 0]]
     if {[dict exists $times $clock slow]} {
       set total [expr {$total + [dict get $times $clock slow]}]
       incr count
@@ -470,7 +487,7 @@ proc report_clock_groups {label} {
   set blocks [expr {[info exists ::env(CTS_TRUNK_MASTERS)] ? $::env(CTS_TRUNK_MASTERS) : {}}]
   set groups [dict create]
   foreach pin [all_registers -clock_pins] {
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set times [clock_times [lindex [$pin vertices] 0]]
     set name [get_full_name $pin]
     set path [split $name /]
     if {[dict exists $times core_clk slow]} {
