@@ -1,7 +1,7 @@
 The top's tree, design G: calibrated north wires, delay cells at their estimate, the fabric on core_clk
 =======================================================================================================
 
-This record covers run 123, design G of issue *Clock distribution at its targets*,
+This record covers run 123, design G, and run 124, the tree step of design H, of issue *Clock distribution at its targets*,
 items 1 and 2, with the fabric taps of reviewer finding 4. It was built in a scratch build of
 branch ``issue19-g`` from the placement of runs 117 to 122 (``3_place`` of the current RTL) and
 the slice of the release 1.1 build, by stage through the tree step, global route, the sign-off
@@ -326,14 +326,77 @@ figure:
 So the insertion is met only by item 4 of the issue (the slice tree, its RAM branches among
 it) together with a target taken at the late arrival. Neither is in this run.
 
+Design H at the tree step (run 124)
+-----------------------------------
+
+H is G with the taps, trunks and run RAM branches balanced on their late arrival
+(``CLOCK_BALANCE_ARRIVAL`` = late), the slices' depth of 246.4 ps behind their pins being a late
+figure already (the slices' flops stood 244.4 to 247.8 ps behind their routed pins in run 123),
+and the north band at 0.148 fF/um, 20% over G's figure for the 11.8% that its four stages routed
+slow. On the same placement, at four threads (44 minutes)::
+
+    [INFO FLW-0965] Slice pins at 297.8 ps, slice flops 246.4 ps inside, at 544.2 ps.
+    [INFO FLW-0981] Latest core taps as built: clk_core_tap_11_2_gates_u_issue_u_input_u_gate_data_0_u_cell_r11_2 at 562.6 ps, 29 sinks
+
+The taps end 10.5 ps under to 18.4 ps over the target (the latest as built cannot be sped up,
+and the target stays with the slices since it stands less than 50 ps after them), the trunks
+at 289.4 to 300.1 ps, the run RAMs' branches at 549.7 and 547.5 ps. Setup after the tree
+step's repair +0.2 ps, hold +5.4 ps. Its table, now at the late arrival like the clock report
+(SS, a slice at its pin plus 246.4 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 17 17 17
+
+   * - group
+     - sinks
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+   * - u_slice0 to u_slice3
+     - 4 pins
+     - 537.8
+     - 544.0
+     - 550.4
+   * - u_broadcast
+     - 1,565
+     - 528.7
+     - 545.8
+     - 566.3
+   * - u_drain
+     - 3,659
+     - 541.0
+     - 554.5
+     - 570.8
+   * - u_issue
+     - 1,129
+     - 539.3
+     - 552.4
+     - 570.5
+   * - u_index
+     - 802
+     - 536.6
+     - 558.0
+     - 573.9
+   * - u_csr
+     - 765
+     - 536.6
+     - 553.6
+     - 571.9
+
+With the 10.9 ps that run 123 routed over its estimate, the top's latest flop would stand near
+585 ps, and the slices' latest sinks, their register files, near 590 ps as in run 123, since
+the slices' trunks and trees are G's. That is under the 600 ps limit and over the 580 ps design
+figure, so the margin rests on item 4 (the slice's RAM branches, 18 ps after its latest flop,
+and its tree). H has not been routed.
+
 What is open
 ------------
 
 * The hold ECO of run 123's database and the final stage. The ECO's mode repairs ran (hold
   buffers 8.29% of the cell area) and its full route was stopped unfinished at the end of the
   session.
-* A target and warning taken at the late arrival, the offset between the top's and the slices'
-  flops, the north figure (0.123 fF/um reads 20 to 28 ps short), and the slice's RAM
-  branches and tree (item 4).
+* Design H (late arrival, north figure 0.148 fF/um) through global route, detailed route and
+  the hold ECO; the slice's RAM branches and tree (item 4).
 * Setup: the global route's setup read with the tree step's clock figures (-54.9 ps on the
   issue stage's control paths) has not been read on the routed database.
