@@ -1248,6 +1248,9 @@ gates directly. Every tap of flops, every gate and every run RAM branch is then 
 common target with BUFx2 cells that stand at the tap, and the trunks are matched to it. The
 target is the slices' mean flop latency behind the slowest trunk, unless the top's latest tap
 as built stands more than 50 ps after it, in which case the target is 50 ps before that tap.
+Every latency here is the late arrival at SS, as the clock report judges insertion and skew;
+balanced on the midpoint of early and late arrival (design G), the top's flops landed about
+40 ps after a target read so, 7.9% of it at SS (run 123).
 The fabric's taps are delayed on ``core_clk``, which reaches them through the fabric root's
 capture input (pin C): in capture the fabric flops share ``core_clk`` with the core flops and
 count in its skew, while in functional mode ``fab_clk`` meets no flop of ``core_clk`` but
@@ -1329,7 +1332,8 @@ the router could not clear the rect-only rule at their vias. They are estimated 
 and 0.085 fF/um of their pins' distance, the far trunk's routed figure. The north spine and
 the chains off it run on M4 beside the broadcast buses of the north strip, and read 0.117 to
 0.129 fF/um (the spine) and 0.100 to 0.145 fF/um (the chains) once routed, against 0.078 to
-0.118 fF/um for the chains of the other bands (run 121), so they are estimated at 0.123 fF/um;
+0.118 fF/um for the chains of the other bands (run 121). Estimated at 0.123 fF/um, the spine's
+four stages still routed 11.8% slow (run 123), so they are estimated at 0.148 fF/um;
 at the trunks' figure the north spine's stages read 46 to 52 ps against 59 to 68 ps routed, and its taps up to 78 ps
 late. The delay cells stand on one spot at their tap and routed at their estimate (1,213 cells
 of run 121: +0.1 ps a cell on average, 0.6 ps standard deviation), so the balancing allows
