@@ -393,9 +393,11 @@ and its tree). H has not been routed.
 What is open
 ------------
 
-* The hold ECO of run 123's database and the final stage. The ECO's mode repairs ran (hold
-  buffers 8.29% of the cell area) and its full route was stopped unfinished at the end of the
-  session.
+* Sign-off of run 123's final database. Its hold ECO repaired every mode on the extracted
+  layout (hold buffers 8.29% of the cell area), routed the whole top again (0 violations) and
+  the final stage ran: the flow's final report reads setup +2.8 ps and hold +8.4 ps under the
+  flow SDC at both corners, against the issue's +10 ps of setup. The sign-off command and the
+  other own scripts were not run on it.
 * Design H (late arrival, north figure 0.148 fF/um) through global route, detailed route and
   the hold ECO; the slice's RAM branches and tree (item 4).
 * Setup: the global route's setup read with the tree step's clock figures (-54.9 ps on the
