@@ -326,6 +326,41 @@ figure:
 So the insertion is met only by item 4 of the issue (the slice tree, its RAM branches among
 it) together with a target taken at the late arrival. Neither is in this run.
 
+After the hold ECO (run 123, final)
+----------------------------------
+
+The clock report of the final database (6_final, after the hold ECO's full route and the final
+stage), SS and FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - SS
+     - FF
+   * - insertion at most 600 ps, func and capture
+     - 599.6 and 599.8 ps, met by 0.2 ps
+     - 391.3 and 391.3 ps
+   * - skew at most 100 ps, func and capture, flops and RAM pins
+     - 72.5 and 72.6 ps, met
+     - 78.6 and 78.7 ps, met
+   * - trunks within 40 ps
+     - 18.9 ps apart, met
+     - 29.4 and 29.5 ps apart, met
+   * - port registers within 50 ps of their clock's mean
+     - core 34.3 and 34.2 ps, fab 10.3 ps, met
+     - core 40.6 and 40.7 ps, fab 19.0 ps, met
+   * - shift phase separation at least 800 ps, chain crossings
+     - 831.1 ps, crossings 1,068.8 ps, met
+     - 873.0 ps, crossings 1,042.8 ps, met
+   * - slice tree, the specification's 250 ps share
+     - 262.5 ps, missed
+     -
+
+The insertion meets the limit by 0.2 ps and misses the 580 ps design figure by 19.6 ps, so its
+margin is not there; the reasons are those of the section above.
+
 Design H at the tree step (run 124)
 -----------------------------------
 
