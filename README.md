@@ -45,11 +45,15 @@ on a routed run (the north band's its own), the drain's column gates are split l
 gate, the fabric's taps are balanced on `core_clk` through the fabric root's capture input, and
 the target follows the slices or the top's latest tap. The clock report now counts the 66 RAM
 clock pins with the flops, as the limits name them. Design G, routed by stage on one
-placement of the current RTL with the release's slice and timed before the hold ECO (run 123),
-reads a skew of 78.2 ps at SS and 79.0 ps at FF in func and capture, trunks 14.4 ps apart at SS and 30.3 ps at FF, port
-registers within 40.7 ps of their clock's mean and 830.6 ps of shift phase separation, all met,
-and an insertion of 604.5 ps at SS, 4.5 ps over the limit. Its hold ECO and final stage did not
-finish in the session. A `make signoff` of main therefore builds a controller and a tree that
+placement of the current RTL with the release's slice, through its hold ECO and final stage
+(run 123, f99d2d4, clock report of 3de4cdd), meets every clock target of the issue: insertion
+599.6 ps at SS in func and 599.8 ps in capture (0.2 ps inside the limit, 19.6 ps over the 580 ps
+design figure), skew 72.5 ps at SS and 78.7 ps at FF, trunks 18.9 ps apart at SS and 29.5 ps
+at FF, port registers within 40.7 ps of their clock's mean, shift phase separation 831.1 ps;
+the slice tree's 250 ps share is missed at 262.5 ps. Neither the sign-off command nor the
+other own scripts ran on it, and the flow's final report reads setup +2.8 ps against the
+issue's +10 ps. Main now carries design H, which balances on the late arrival that the clock
+report judges and has been through its tree step only (run 124). A `make signoff` of main therefore builds a controller and a tree that
 no flow has run to the end yet. The RTL was
 frozen at 93e14b6; the changes since are listed with their reasons in the specification's RTL
 freeze section.
@@ -95,7 +99,7 @@ figure through a RAM is an estimate.
 | Closure to SIGNOFF PASS at both levels | closed, with listed misses. Done: slice outline at 54% and signed off again; top grid from a current budget, IR met from the bumps; M4 bars at the RAM rail vias (DRC passes); clock ports buffered; the tree step timing its own clock wires at their routed figure; lockups on the slice trunk ends through a buffer of their own; chains in tree order; the drain's gate clones driving their flops directly (enable setup met); every sign-off mode repaired on the global routes and again on the routed database; the threshold-voltage swap after the last route, with 13 ps of margin at the slice pins; AHB-Lite outputs registered; equiv and rtl pass; the top's size by unit; flat timing passes. A clean `make signoff` of 444129e ran to its end (runs 98 to 103): slice SIGNOFF PASS, top SIGNOFF OPEN on port skew alone, the own scripts pass but for the clock report's listed limits, and the hand-off reads back whole. Listed in `signoff/pending`, each after four tree designs: port skew at the drain's output registers (65.7 ps) and the clock report's skew (139.3 ps) and capture insertion (649.4 ps). A fifth design for the port skew, an ECO on the routed database, passed by stage (runs 104 to 106) and in the clean run of release 1.1 (run 111) |
 | Hand-off views, integration notes and release 1.0 | closed. `make handoff` with its views, read-backs and manifest, run in the release build (run 83); `signoff run --release` of both levels on that build (runs 84 and 85: slice SIGNOFF PASS, top SIGNOFF FAIL on port skew); the release note and the integration notes at the release build's figures; the second clean `make signoff` of 85bd5a7 repeated them (runs 87 to 92). The release build's timing models carry optimistic early clock-to-output arcs; since e86dcff the hand-off writes early models, and in the clean run of 444129e every view read back, each model within 0.1 ps of flat timing (run 103) |
 | Release 1.1: the top signed off with the routed port-skew ECO | closed. One clean `make -j2 signoff` of 4e92f9b (runs 107 to 114): slice SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks, port skew 32.2 ps against 50 ps); `signoff run --release` on that build: SIGNOFF PASS at both levels (29 and 30 checks), so 4e92f9b is release 1.1. The stale `gme_top:clocks` row is gone and the `clock_report` row carries run 113's figures, the functional insertion (600.4 ps) among its misses. The two margins that the ECO thinned (setup +13.7 ps, flat hold +0.7 ps) run through no cell of the ECO, and were left (run record *Release 1.1*). The own clock report still fails on its listed limits |
-| Clock distribution at its targets: skew at most 100 ps and insertion at most 600 ps in every mode | open, in progress on main, none of it through a clean run yet. Item 3: the controller's functional and capture clocks pass the same ICG and root cell, and the flow gives both cells LVT twins, with a bench and clock-edge test of mode changes with the clocks running, the specification's new tester rules and two independent readings of the changed specification in the design review (findings 15 to 42, all answered). Items 1 and 2: the causes of the near trunks' padding (run 115), of the early outliers (run 116) and of run 121's late north band, its fabric offset and its short delay-cell balancing found, and six tree designs (B to G) judged at the tree step (runs 117 to 123, records *The top's tree* and *The top's tree, design G*). Design G routed, before its hold ECO (run 123, f99d2d4): skew 78.2 ps at SS, 79.0 ps at FF, trunks 14.4 ps apart, port registers 40.7 ps, phase separation 830.6 ps, all met; insertion 604.5 ps at SS, missed by 4.5 ps, from a balancing aimed at the midpoint of early and late arrival, the top's flops landing about 30 ps after the slices', and the slices' RAM branches. The clock report counts the RAM clock pins since 3de4cdd. Item 4 (the slice tree, 261.8 ps against 250 ps, its register files 18 ps later still) not started |
+| Clock distribution at its targets: skew at most 100 ps and insertion at most 600 ps in every mode | open, in progress on main, none of it through a clean run yet. Item 3: the controller's functional and capture clocks pass the same ICG and root cell, and the flow gives both cells LVT twins, with a bench and clock-edge test of mode changes with the clocks running, the specification's new tester rules and two independent readings of the changed specification in the design review (findings 15 to 42, all answered). Items 1 and 2: the causes of the near trunks' padding (run 115), of the early outliers (run 116) and of run 121's late north band, its fabric offset and its short delay-cell balancing found, and six tree designs (B to G) judged at the tree step (runs 117 to 123, records *The top's tree* and *The top's tree, design G*). Design G routed with its hold ECO (run 123, f99d2d4): insertion 599.6 ps at SS (met by 0.2 ps, 19.6 ps over the design figure), skew 72.5 ps at SS and 78.7 ps at FF, trunks 18.9 ps apart, port registers 40.7 ps, phase separation 831.1 ps, all met; not signed off, setup +2.8 ps by the flow's report. Design H (late-arrival balancing, north figure 0.148 fF/um) on main, tree step only (run 124). The clock report counts the RAM clock pins since 3de4cdd. Item 4 (the slice tree, 261.8 ps against 250 ps, its register files 18 ps later still) not started |
 
 ## Using the repository
 
