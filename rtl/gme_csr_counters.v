@@ -9,7 +9,8 @@ module gme_csr_counters (
 );
 
   // The strobes come from units across the top, so they are registered here
-  // before they reach the adders
+  // before they reach the adders. An event on its way in keeps core_busy high, so
+  // a snapshot with core_busy low already holds every count that its work made.
   reg [10:0] event_q;
 
   always @(posedge clk) begin
@@ -18,7 +19,7 @@ module gme_csr_counters (
       core_busy <= 1'b0;
     end else begin
       event_q   <= events;
-      core_busy <= |busy;
+      core_busy <= (|busy) || (|events);
     end
   end
 

@@ -249,6 +249,8 @@ module gme_issue (
     end
   end
 
-  assign issue_busy = beat_valid || head_valid || !open_mode || tile_started;
+  // tile_done carries the closed tile for one cycle before the drain's landing delay
+  // holds it, so it counts here
+  assign issue_busy = beat_valid || head_valid || !open_mode || tile_started || tile_done;
 
 endmodule
