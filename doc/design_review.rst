@@ -112,7 +112,7 @@ run first comes, as listed in *Verification*, section Stages.
      - serious
      - An address-phase tracker runs through fabric reset, and the engine answers such a
        transfer with the two-cycle ERROR once the reset ends. The same holds for a data
-       phase under way when the reset asserts.
+       phase under way when the reset asserts and held by the engine until it ends.
      - bench ``ahb`` and ``reset_traffic`` with ``ahb_hready`` driven as another
        slave's, four-state reset check (RTL)
    * - B

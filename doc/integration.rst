@@ -353,13 +353,14 @@ held inactive inside.
        sequence number 0.
    * - ``fab_rst_n``
      - 16 ``fab_clk`` edges at the root, so 20 cycles from power-up or from a fall of
-       ``test_mode``, with ``ahb_hready`` high in at least one of them unless the engine
-       holds a data phase through the reset
+       ``test_mode``. At power-up and after test mode, ``ahb_hready`` must be high in at
+       least one of them.
      - ``fab_clk`` must run during the reset. A transfer taken from the fall of the pin up
-       to and including the edge at which the logic leaves reset, or under way when the pin
-       falls, gets the two-cycle ERROR after the reset. The pin may fall only while the bus
-       is idle towards the engine or together with the bus's own reset (`Register bus`_).
-       The core keeps running with the configuration it has.
+       to and including the edge at which the logic leaves reset gets the two-cycle ERROR
+       after the reset, and so does one under way when the pin falls if the engine holds
+       it (``ahb_hready`` low) until the logic leaves reset. The pin may fall only while the
+       bus is idle towards the engine or together with the bus's own reset (`Register
+       bus`_). The core keeps running with the configuration it has.
 
 Register bus
 ============

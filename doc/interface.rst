@@ -296,12 +296,15 @@ The figures below are measured at the ports by the testbench's sustained run wit
      - ``duplicate_cycles_per_beat``
 
 ``grad_tready`` is low only for these reasons: the domain is in reset, the beat's tag has not
-yet been replayed, the spacing rule holds back a beat of the same row and bank, or a stalled
-drain holds back the dense rows of the next tile. ``idx_tready`` is low during core reset,
-until the core has a configuration after core reset, and while both run RAMs hold batches
-that are not yet replayed. The host must not make either input stream wait for the other,
-because a batch is only replayed once its last token is in, and a third batch is only taken
-once the first has replayed.
+yet been replayed, the spacing rule holds back a beat of the same row and bank, a stalled
+drain holds back the dense rows of the next tile, or a short tile's remaining dense rows are
+being zero-filled and its remaining tags dropped. The issue stage takes no beat during the
+fill, so once its two-beat input buffer is full, ``grad_tready`` stays low until the fill
+ends. ``idx_tready`` is low during core reset and until the core has a configuration after
+it. Otherwise only the first token of a batch waits, while both run RAMs hold batches whose
+replay has not ended. The tokens of an open batch are never held back. The host must not make
+either input stream wait for the other, because a batch is only replayed once its last token
+is in, and a third batch is only taken once the first has replayed.
 
 Register interface
 ==================
@@ -336,7 +339,8 @@ they get OKAY with no wait state. Outside its own data phases and outside fabric
    * - Write to a read-only register
      - ERROR after one wait state, no effect
    * - Address phase taken at any edge from the fall of ``fab_rst_n`` up to and including
-       edge R (below), or data phase under way when ``fab_rst_n`` falls
+       edge R (below), or data phase under way when ``fab_rst_n`` falls and held by the
+       engine (``ahb_hready`` low) up to edge R
      - ERROR with no wait state once the reset has ended, no effect
 
 We number the edges of ``fab_clk`` from the one at which the address phase is taken (edge 0),
@@ -398,14 +402,16 @@ the same reason.
 
 After a fabric reset the slave leaves reset at edge R, the second rising edge of ``fab_clk``
 after ``fab_rst_n`` rises. A transfer whose address phase is taken at any edge from the fall
-of ``fab_rst_n`` up to and including edge R gets the ERROR, and so does a transfer whose data
-phase is under way when ``fab_rst_n`` falls. This includes edges R-1 and R, although
-``fab_rst_n`` is already high at both. For example, another slave can end its data phase at
-edge R-1 with ``ahb_hready`` high while the master presents a NONSEQ to the engine, and that
-transfer gets the ERROR. The ERROR starts at once after edge R, with ``ahb_hreadyout`` low and
-``ahb_hresp`` high in cycle R+1 and both high in cycle R+2, and the transfer ends at edge R+2.
-If no such transfer is pending, ``ahb_hreadyout`` rises at edge R, and a transfer taken from
-edge R+1 on is served as above.
+of ``fab_rst_n`` up to and including edge R gets the ERROR. This includes edges R-1 and R,
+although ``fab_rst_n`` is already high at both. For example, another slave can end its data
+phase at edge R-1 with ``ahb_hready`` high while the master presents a NONSEQ to the engine,
+and that transfer gets the ERROR. A transfer whose data phase is under way when ``fab_rst_n``
+falls gets the ERROR if the engine holds it, with ``ahb_hready`` low, up to edge R. If an edge
+with ``ahb_hready`` high comes during the reset instead, as when the bus's own reset moves the
+multiplexer to another slave, the data phase ends at that edge and no ERROR follows. The ERROR
+starts at once after edge R, with ``ahb_hreadyout`` low and ``ahb_hresp`` high in cycle R+1
+and both high in cycle R+2, and the transfer ends at edge R+2. If no such transfer is pending,
+``ahb_hreadyout`` rises at edge R, and a transfer taken from edge R+1 on is served as above.
 
 A fabric reset in the second cycle of an ERROR departs from AHB-Lite. The reset forces
 ``ahb_hreadyout`` and ``ahb_hresp`` low, so a master that has seen the first ERROR cycle then
@@ -449,7 +455,8 @@ Register map
      - RO
      - 0
      - [0] ``CORE_READY``, the core is out of reset and has a configuration. [1] ``BUSY``, a
-       batch is being built or replayed, or a tile is in the pipeline or draining.
+       batch is being built or replayed, a gradient beat waits in the issue stage, or a tile
+       is in the pipeline, draining, or not yet closed (`Crossing to the core`_).
    * - 0x010
      - ``SCRATCH``
      - RW
@@ -520,7 +527,9 @@ Crossing to the core
 
 The registers live in the fabric domain. A request and acknowledge loop runs all the time
 between the two domains. Each round carries ``TILES`` and ``CHUNKS`` to the core together and
-brings a snapshot of ``STATUS`` and the counters back. The timing seen by software is:
+brings back a snapshot of ``BUSY`` and the counters, taken at one ``core_clk`` edge. With
+``core_clk`` at 1.0 GHz and ``fab_clk`` at any rate up to 800 MHz, the timing seen by
+software is:
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +539,8 @@ brings a snapshot of ``STATUS`` and the counters back. The timing seen by softwa
      - Bound
    * - A write of ``TILES`` or ``CHUNKS`` reaches the core
      - within 64 ``fab_clk`` cycles
-   * - Age of a value read from ``STATUS`` or a counter
+   * - Age of a value read from ``STATUS`` or a counter, counted from the edge at which
+       ``BUSY`` or the counter takes its event (below)
      - at most 64 ``fab_clk`` cycles
    * - Reads of ``STATUS`` and counters are unpredictable
      - from the assertion of either reset until 64 ``fab_clk`` cycles after its release
@@ -538,10 +548,39 @@ brings a snapshot of ``STATUS`` and the counters back. The timing seen by softwa
 The core samples its configuration when a batch's first token is accepted. A new value
 applies from the first batch whose first token is accepted after the value has reached the
 core. Software that changes ``TILES`` or ``CHUNKS`` therefore writes both and waits 64
-``fab_clk`` cycles before it sends the first token of the batch that must use them. A
-counter read is exact once the core has been idle for 64 ``fab_clk`` cycles. The core always
-holds a configuration that the fabric side held at some time, never a mix of bits from two
-values.
+``fab_clk`` cycles before it sends the first token of the batch that must use them. The core
+always holds a configuration that the fabric side held at some time, never a mix of bits from
+two values.
+
+The counters and ``BUSY`` take their events at these ``core_clk`` edges, counted from the
+event's own edge as edge 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 52 14
+
+   * - Register
+     - Event at edge 0
+     - Taken at edge
+   * - ``DISCARD_RANGE``, ``DISCARD_ORDER``, ``DISCARD_FULL``, ``RUN_SPLITS``, ``BATCHES``
+     - handshake of the token on the index stream
+     - 4
+   * - ``BEATS_FORMAT``, ``BEATS_EXTRA``, ``BEATS_STALE``, ``TILES_SHORT``,
+       ``TILES_UNTERMINATED``
+     - the issue stage takes the beat from its two-beat input buffer, or closes the tile on
+       a beat of the next tile at the head of that buffer
+     - 2
+   * - ``TILES_DRAINED``
+     - handshake of the tile's last drain beat
+     - 2
+   * - ``BUSY``
+     - handshake on the index or gradient stream
+     - 1
+
+The issue stage can take a beat at any time after its handshake, for example only once a zero
+fill that waits for a stalled drain has ended, so the counts of the issue stage have no fixed
+delay from the port. A counter read is exact once the core has been idle for 64 ``fab_clk``
+cycles.
 
 Requests that meet
 ==================
@@ -590,7 +629,9 @@ Requests that meet
      - See `Ports in reset`_. Beats, tags and tiles in flight are lost, and the host restarts
        with a new batch and tile sequence number 0.
    * - Fabric reset during an AHB-Lite transfer
-     - ERROR after the reset, no effect. See `Ports in reset`_.
+     - No effect. The transfer gets the ERROR after the reset if the engine holds its data
+       phase (``ahb_hready`` low) up to edge R, and ends with no ERROR at an edge with
+       ``ahb_hready`` high during the reset otherwise (`AHB-Lite transfers`_).
 
 Ports in reset
 ==============
@@ -620,8 +661,8 @@ the logic behind the port, the slices included, has left reset.
    * - ``ahb_hreadyout``
      - low, with ``ahb_hresp`` low
      - High, after the two-cycle ERROR if a transfer was taken from the fall of
-       ``fab_rst_n`` up to and including edge R, or was under way when it fell
-       (`AHB-Lite transfers`_).
+       ``fab_rst_n`` up to and including edge R, or was under way when it fell and held by
+       the engine (``ahb_hready`` low) up to edge R (`AHB-Lite transfers`_).
    * - ``scan_ph0_out``
      - not affected
      - not affected

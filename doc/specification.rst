@@ -72,8 +72,9 @@ Runs
 
 Token IDs arrive sorted on the index stream. The index unit folds equal neighbours into runs
 of (ID, count) and stores them as 39-bit run words in one of two run RAMs of 2048 words.
-Batch b is built in run RAM b%2 while the other RAM replays, and ``idx_tready`` is low while
-both are taken.
+Batch b is built in run RAM b%2 while the other RAM replays. Only the first token of a batch
+waits, while both run RAMs hold batches whose replay has not ended. The tokens of an open
+batch are never held back.
 
 .. list-table:: Run word
    :header-rows: 1
@@ -428,14 +429,16 @@ asserted in test mode reaches only the synchronizer flops, which are not scanned
      - index unit (batches, runs, replay), issue stage (tags, tile number back to 0,
        spacing history), broadcast and slice pipelines, drain (sequencer, FIFO, pending
        banks), all counters, the core side of the crossing loop, the core's copy of the
-       configuration
-     - bank and run RAM contents, the registers on the fabric side
+       configuration, ``CORE_READY``
+     - bank and run RAM contents, the other registers on the fabric side
    * - ``fab_rst_n``
-     - 16 ``fab_clk`` edges at the root, with ``ahb_hready`` high in at least one of them
-       unless the engine holds a data phase through the reset
+     - 16 ``fab_clk`` edges at the root, and at power-up and after test mode with
+       ``ahb_hready`` high in at least one of them
      - ``TILES``, ``CHUNKS`` and ``SCRATCH`` (so 1 tile and 1 chunk), the AHB-Lite slave,
-       the fabric side of the crossing loop and its snapshot of ``STATUS`` and the counters
-     - the core and its configuration, the counters, the address-phase tracker
+       the request of the crossing loop
+     - the core and its configuration, the counters, the fabric side's copy of ``STATUS``
+       and the counters (``CORE_READY`` follows the core's reset), the address-phase
+       tracker
 
 The minimum length must cover the deepest chain of synchronous resets in the domain. In the
 core the reset passes the two top stages and the slice input register, and the slice
@@ -457,17 +460,19 @@ A fabric reset alone returns the registers to their reset values while the core 
 running. A batch that has started keeps its sampled configuration, and the next batch uses
 what the fabric side sends after its reset. A batch whose first token is accepted within 64
 ``fab_clk`` cycles of the release can take either the old or the reset configuration. The
-address-phase tracker runs without reset, so that a transfer taken during the reset or under
-way when it asserts gets the two-cycle ERROR when the reset ends (*Interface*, section
-AHB-Lite transfers). Its power-up state is corrected by the first cycle with ``ahb_hready``
-high, which is why one such cycle is required during the reset. Where the engine holds a data
-phase through the reset, ``ahb_hready`` is its own ``ahb_hreadyout`` and stays low, and the
-tracker already holds the right state, so no such cycle is needed.
+address-phase tracker runs without reset, so that a transfer taken during the reset, or held
+by the engine through it, gets the two-cycle ERROR when the reset ends (*Interface*, section
+AHB-Lite transfers). The tracker follows every edge with ``ahb_hready`` high, so its state is
+right once one such edge has come since power-up or since ``test_mode`` fell. Only a fabric
+reset at power-up or after test mode, where the tracker's state is unknown, therefore needs
+an edge with ``ahb_hready`` high.
 
 Both resets may overlap in any way and release in either order, each held for at least its
 own minimum length. A reset in any cycle of a crossing round leaves the loop able to run, and
 the first complete round after both domains are out of reset carries the fabric side's
-current values.
+current values. If ``fab_rst_n`` falls while the first round after a core reset is under
+way, the core can take the configuration held before the fabric reset and accept tokens
+during the fabric reset.
 
 Test clocking
 =============
