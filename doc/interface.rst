@@ -579,8 +579,14 @@ event's own edge as edge 0:
 
 The issue stage can take a beat at any time after its handshake, for example only once a zero
 fill that waits for a stalled drain has ended, so the counts of the issue stage have no fixed
-delay from the port. A counter read is exact once the core has been idle for 64 ``fab_clk``
-cycles.
+delay from the port. ``BUSY`` stays 1 until every count of the work has been taken, and falls
+at the earliest at the edge that takes the last one. For example, when the last drain beat of
+the last tile is accepted at edge 0 with nothing else in the engine, ``TILES_DRAINED`` counts
+it and ``BUSY`` falls at edge 2. A snapshot that shows ``BUSY`` = 0 therefore holds in every
+counter every event of the tokens and beats accepted at least two ``core_clk`` edges before
+the snapshot is taken. Software that starts a read of ``STATUS`` at least 64 ``fab_clk``
+cycles after its last token and gradient beat were accepted, and gets ``BUSY`` = 0, reads
+exact counts from then on until it sends more.
 
 Requests that meet
 ==================

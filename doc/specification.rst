@@ -1702,7 +1702,7 @@ so the CSR now sets ``STATUS.CORE_READY`` on the fabric side directly. Any later
 ``rtl/`` needs a reason from a report, a review or a failing test, and is listed in this
 section with that reason.
 
-Two changes have been made since the freeze. The first is to the AHB-Lite slave
+Three changes have been made since the freeze. The first is to the AHB-Lite slave
 ``gme_csr_ahb``. The top's
 sign-off at commit bf1d957 (run 30, in the run record *make signoff from a clean checkout*)
 failed setup at SS in capture mode, where the fabric logic runs on ``core_clk`` pulses 1.0 ns
@@ -1835,3 +1835,11 @@ These items in the flow follow from the change and have not been made yet:
 
 The roots follow a change of ``test_mode`` a few edges of their clock late (`Mode changes`_).
 In exchange, ``test_mode`` may change while the clocks run.
+
+The third is to the busy flags behind ``STATUS.BUSY``. ``BUSY`` could read 0 in the one core
+cycle per tile in which ``tile_done`` passes from the issue stage to the drain, and a snapshot
+could also show ``BUSY`` = 0 while an event strobe was still on its way to its counter, one
+register behind the busy flags. ``issue_busy`` in ``gme_issue`` now includes ``tile_done``,
+and ``core_busy`` in ``gme_csr_counters`` also takes the incoming event strobes, so a snapshot
+with ``BUSY`` = 0 holds every count of the work before it (*Interface*, section Crossing to
+the core).
