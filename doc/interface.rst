@@ -659,7 +659,8 @@ the logic behind the port, the slices included, has left reset.
      - Stays low until the core has received a configuration (``STATUS.CORE_READY``).
    * - ``grad_tready``
      - low
-     - May stay low until the first tags of a replayed tile are available.
+     - High. Once the issue stage's two-beat input buffer is full, low until the tile's first
+       tags have been replayed.
    * - ``drain_tvalid``
      - low. A drain beat that was offered but not accepted is withdrawn, so the consumer
        must not rely on it.
@@ -674,9 +675,10 @@ the logic behind the port, the slices included, has left reset.
      - not affected
 
 A reset of one domain leaves the other running. During a core reset alone the registers stay
-accessible, ``CORE_READY`` reads 0 once the snapshot has caught up, and the configuration is
-kept on the fabric side and sent to the core again after release. During a fabric reset
-alone the core keeps running with the configuration it has. The minimum length of each reset
+accessible, ``CORE_READY`` reads 0 from the third ``fab_clk`` edge after the assertion, through
+a synchronizer of the core reset, and the configuration is kept on the fabric side and sent
+to the core again after release. During a fabric reset alone the core keeps running with the
+configuration it has. The minimum length of each reset
 and what it clears are given in *Specification*, section Resets. In test mode the
 ``test_mode`` pin holds both resets inactive inside, so the scan chains control all flops and
 the port gates above are off. Both resets are asserted before ``test_mode`` falls, so the
