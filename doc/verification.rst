@@ -94,7 +94,12 @@ prints its figures as ``FIGURE name value`` lines.
        is busy, ``ahb_hready`` driven by another slave, and a transfer during fabric reset.
        Every cycle of ``ahb_hreadyout`` and ``ahb_hresp`` is checked against the wait state
        and the ERROR response of *Interface*, section AHB-Lite transfers, with a fabric reset
-       in every cycle of a transfer and a write on the last edge of the reset.
+       in every cycle of a transfer and a write on the last edge of the reset. Last, ``STATUS``
+       is read back to back through 80 single tiles at one tile and one chunk (discard tags,
+       sparse tags, several discarded tokens, a tile closed on dense beat 200). It must read
+       0x3 from 64 ``fab_clk`` cycles after the first token until the last drain beat is
+       accepted and 0x1 from 64 cycles after that, and each counter read right after a
+       ``STATUS`` read of 0x1 must hold the model's count.
      -
    * - ``reset_traffic``
      - A core reset during a replay and during a drain, a fabric reset during traffic, and in

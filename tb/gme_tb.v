@@ -26,6 +26,7 @@ module gme_tb;
   localparam int F_FIGURES = 1 << 10;
   localparam int F_HOLD_BOUND = 1 << 11;
   localparam int F_NO_STALL = 1 << 12;
+  localparam int F_STATUS_POLL = 1 << 13;
 
   localparam int SEGMENT_WORDS = 32;
   localparam int W_FLAGS = 0;
@@ -160,6 +161,7 @@ module gme_tb;
   // Case files
   string test_name = "sustained";
   string folder = "";
+  string case_name = "";
   int seed = 0;
   logic [31:0] segment_mem [0:16383];
   logic [59:0] idx_mem [0:32767];
@@ -254,6 +256,12 @@ module gme_tb;
   logic drain_offered_last = 1'b0;
   logic core_reset_seen = 1'b0;
 
+  // Engine edges at which the segment's first token, first beat of either input stream and last
+  // drain beat were accepted, for the STATUS poll, -1 until then
+  real poll_first_token = -1.0;
+  real poll_first_input = -1.0;
+  real poll_drain_end = -1.0;
+
   function automatic int idx_repeat(input int position);
     return int'(idx_mem[position][59:44]);
   endfunction
@@ -283,6 +291,10 @@ module gme_tb;
     idx_fire = idx_tvalid && idx_tready;
     grad_fire = grad_tvalid && grad_tready;
     drain_fire = drain_tvalid && drain_tready;
+    if (idx_fire && poll_first_token < 0.0)
+      poll_first_token = $realtime;
+    if ((idx_fire || grad_fire) && poll_first_input < 0.0)
+      poll_first_input = $realtime;
 
     // Nothing is accepted or offered while the core is in reset. The first edges are skipped because
     // a gate-level start leaves outputs random until the reset has reached them. test_mode holds
@@ -392,6 +404,8 @@ module gme_tb;
           end
         end
         drain_count++;
+        if (drain_count == drain_expected)
+          poll_drain_end = $realtime;
       end else if (core_rst_n) begin
         fail("drain beat with no tile expected");
       end
@@ -459,6 +473,30 @@ module gme_tb;
   int other_left = 0;
   logic [31:0] poison = 32'hDEADBEEF;
   logic [11:0] idle_addr = 12'h5A4;
+
+  // STATUS poll. While poll_on is set and no queue runs, the master reads back to back from
+  // poll_addr, one transfer every two cycles. A read samples its register at edge 1 of its data
+  // phase, and the value it samples there is at most AGE_NS old.
+  localparam int POLL = 64;
+  localparam real AGE_NS = 64 * 1.25;
+  localparam int I_TILES_DRAINED = 9;
+  logic poll_on = 1'b0;
+  logic poll_held = 1'b0;
+  logic [11:0] poll_addr = A_STATUS;
+  logic [11:0] poll_addr_d = A_STATUS;
+  int poll_waits = 0;
+  real poll_sample = 0.0;
+  logic poll_idle_seen = 1'b0;
+  logic poll_after_idle = 1'b0;
+  logic poll_tail_seen = 1'b0;
+  logic [COUNTERS-1:0] poll_counted = '0;
+  int poll_misses = 0;
+  int poll_reads = 0;
+  int poll_busy_reads = 0;
+  int poll_idle_reads = 0;
+  int poll_free_reads = 0;
+  int poll_counter_reads = 0;
+  string poll_where = "";
 
   assign ahb_hready = (owner == K_US) ? ahb_hreadyout : (owner == K_OTHER) ? (other_left == 0) : 1'b1;
 
@@ -545,8 +583,11 @@ module gme_tb;
     end
 
     // Master bookkeeping
+    poll_held = driven == POLL && !ahb_hready;
     if (ahb_hready) begin
-      if (ahb_d >= 0) begin
+      if (ahb_d == POLL) begin
+        poll_result(ahb_hrdata, ahb_hresp);
+      end else if (ahb_d >= 0) begin
         if (q_kind[ahb_d] == K_OTHER) begin
           r_data[ahb_d] = 32'h0;
           r_error[ahb_d] = 1'b0;
@@ -556,7 +597,14 @@ module gme_tb;
         end
         r_done[ahb_d] = 1'b1;
       end
-      if (driven >= 0) begin
+      if (driven == POLL) begin
+        ahb_d = POLL;
+        owner = K_US;
+        other_left = 0;
+        poll_addr_d = poll_addr;
+        poll_waits = 0;
+        poll_addr = poll_next(poll_addr_d);
+      end else if (driven >= 0) begin
         ahb_d = driven;
         owner = (q_kind[driven] == K_OTHER) ? K_OTHER : (q_kind[driven] == K_NONE) ? K_NONE : K_US;
         other_left = (q_kind[driven] == K_OTHER) ? q_waits[driven] : 0;
@@ -567,8 +615,13 @@ module gme_tb;
         other_left = 0;
       end
     end else begin
-      if (ahb_d >= 0)
+      if (ahb_d == POLL) begin
+        if (poll_waits == 0)
+          poll_sample = $realtime;
+        poll_waits++;
+      end else if (ahb_d >= 0) begin
         r_waits[ahb_d]++;
+      end
       if (owner == K_OTHER && other_left > 0)
         other_left--;
     end
@@ -588,6 +641,13 @@ module gme_tb;
       ahb_hwrite <= q_write[ahb_a];
       ahb_haddr <= q_addr[ahb_a];
       ahb_hsize <= q_size[ahb_a];
+    end else if (poll_on || poll_held) begin
+      driven = POLL;
+      ahb_hsel <= 1'b1;
+      ahb_htrans <= 2'b10;
+      ahb_hwrite <= 1'b0;
+      ahb_haddr <= poll_addr;
+      ahb_hsize <= 3'd2;
     end else begin
       driven = -1;
       idle_addr = idle_addr + 12'h3D4;
@@ -597,7 +657,8 @@ module gme_tb;
       ahb_haddr <= idle_addr;
       ahb_hsize <= idle_addr[6:4];
     end
-    if (ahb_d >= 0 && q_kind[ahb_d] == K_US && q_write[ahb_d] && !(q_drop[ahb_d] && r_waits[ahb_d] > 0))
+    if (ahb_d >= 0 && ahb_d < POLL && q_kind[ahb_d] == K_US && q_write[ahb_d]
+        && !(q_drop[ahb_d] && r_waits[ahb_d] > 0))
       ahb_hwdata <= q_wdata[ahb_d];
     else
       ahb_hwdata <= poison;
@@ -667,6 +728,115 @@ module gme_tb;
     if (!r_error[0] || r_waits[0] != 2)
       fail($sformatf("%s of %h size %0d: error %b after %0d cycles with hready low, expected ERROR after 2",
                      write ? "write" : "read", addr, size, r_error[0], r_waits[0]));
+  endtask
+
+  // Until the segment's last drain beat is accepted every read is of STATUS. From then on the reads
+  // alternate between STATUS and a counter: TILES_DRAINED until a STATUS read has returned
+  // BUSY = 0, then each counter not yet checked. The choice is made when the STATUS read's address
+  // phase is taken, so the counter read right after the first STATUS read of 1 is TILES_DRAINED.
+  function automatic logic [11:0] poll_next(input logic [11:0] taken);
+    if (poll_drain_end < 0.0 || taken != A_STATUS)
+      return A_STATUS;
+    if (poll_idle_seen)
+      for (int index = 0; index < COUNTERS; index++)
+        if (!poll_counted[index])
+          return A_COUNTER0 + 12'(4 * index);
+    return A_COUNTER0 + 12'(4 * I_TILES_DRAINED);
+  endfunction
+
+  // The first failing read of a segment is reported, the others are counted
+  task automatic poll_miss(input string message);
+    poll_misses++;
+    if (poll_misses == 1)
+      fail($sformatf("%s: %s", poll_where, message));
+  endtask
+
+  function automatic string poll_when();
+    string text;
+    text = (poll_first_token < 0.0) ? "before the first token"
+         : $sformatf("%0.2f ns after the first token", poll_sample - poll_first_token);
+    if (poll_drain_end >= 0.0)
+      text = $sformatf("%s, %0.2f ns after the last drain beat", text, poll_sample - poll_drain_end);
+    return text;
+  endfunction
+
+  // STATUS must read 3 when every moment that the value can come from lies between the first token
+  // and the last drain beat, and 1 when none does. A counter read that follows a STATUS read of 1
+  // taken after the drain must hold the model's count.
+  task automatic poll_result(input logic [31:0] data, input logic error);
+    poll_reads++;
+    if (error || poll_waits != 1) begin
+      poll_miss($sformatf("read of %h in the STATUS poll: error %b, %0d wait states", poll_addr_d, error, poll_waits));
+      poll_after_idle = 1'b0;
+    end else if (poll_addr_d == A_STATUS) begin
+      logic busy_due;
+      logic idle_due;
+      busy_due = poll_first_token >= 0.0 && poll_sample - AGE_NS > poll_first_token
+              && (poll_drain_end < 0.0 || poll_sample < poll_drain_end);
+      idle_due = poll_first_input < 0.0 || poll_sample < poll_first_input
+              || (poll_drain_end >= 0.0 && poll_sample - AGE_NS > poll_drain_end);
+      if (busy_due)
+        poll_busy_reads++;
+      if (idle_due)
+        poll_idle_reads++;
+      if (!busy_due && !idle_due)
+        poll_free_reads++;
+      if (data !== 32'h1 && data !== 32'h3)
+        poll_miss($sformatf("STATUS read %h, sampled %s", data, poll_when()));
+      else if (busy_due && data !== 32'h3)
+        poll_miss($sformatf("STATUS read %h, sampled %s, 3 required", data, poll_when()));
+      else if (idle_due && data !== 32'h1)
+        poll_miss($sformatf("STATUS read %h, sampled %s, 1 required", data, poll_when()));
+      poll_after_idle = poll_drain_end >= 0.0 && poll_sample > poll_drain_end && data === 32'h1;
+      if (poll_after_idle)
+        poll_idle_seen = 1'b1;
+      if (idle_due && poll_drain_end >= 0.0)
+        poll_tail_seen = 1'b1;
+    end else begin
+      int index;
+      index = int'(poll_addr_d - A_COUNTER0) / 4;
+      if (poll_after_idle) begin
+        poll_counter_reads++;
+        poll_counted[index] = 1'b1;
+        if (data !== seg[W_COUNTERS + index])
+          poll_miss($sformatf("%s read %0d right after STATUS read 1, sampled %s, expected %0d", counter_name(index),
+                              data, poll_when(), seg[W_COUNTERS + index]));
+      end
+      poll_after_idle = 1'b0;
+    end
+  endtask
+
+  task automatic poll_start(input string where);
+    poll_where = where;
+    poll_first_token = -1.0;
+    poll_first_input = -1.0;
+    poll_drain_end = -1.0;
+    poll_idle_seen = 1'b0;
+    poll_after_idle = 1'b0;
+    poll_tail_seen = 1'b0;
+    poll_counted = '0;
+    poll_misses = 0;
+    poll_addr = A_STATUS;
+    poll_on = 1'b1;
+  endtask
+
+  // The poll ends once a STATUS read has been required to show the engine idle and every counter
+  // has been checked after a STATUS read of 1
+  task automatic poll_finish();
+    int waited;
+    waited = 0;
+    while (!(poll_tail_seen && &poll_counted) && waited < 400) begin
+      @(negedge fab_clk);
+      waited++;
+    end
+    poll_on = 1'b0;
+    wait (driven != POLL && ahb_d != POLL);
+    if (!poll_tail_seen)
+      fail($sformatf("%s: no STATUS read was sampled long enough after the drain to be checked", poll_where));
+    if (!(&poll_counted))
+      fail($sformatf("%s: STATUS never read 1 after the drain, or a counter was never read after it", poll_where));
+    if (poll_misses > 1)
+      fail($sformatf("%s: %0d reads of the STATUS poll failed in all", poll_where, poll_misses));
   endtask
 
   // ------------------------------------------------------------------
@@ -740,6 +910,25 @@ module gme_tb;
   logic reset_pending = 1'b0;
   logic segment_over = 1'b0;
 
+  task automatic load_case(input string name);
+    case_name = name;
+    folder = {"tests/cases/bench/", name};
+    for (int index = 0; index < 32768; index++) begin
+      idx_mem[index] = '0;
+      grad_mem[index] = '0;
+      drain_mem[index] = '0;
+    end
+    $readmemh({folder, "/segments.hex"}, segment_mem);
+    $readmemh({folder, "/idx.hex"}, idx_mem);
+    $readmemh({folder, "/grad.hex"}, grad_mem);
+    $readmemh({folder, "/drain.hex"}, drain_mem);
+    segment_count = segment_mem[0];
+    if (segment_count == 0 || segment_count > 200) begin
+      $display("BENCH FAIL: no segments in %s", folder);
+      $finish;
+    end
+  endtask
+
   task automatic load_segment(input int index);
     for (int word = 0; word < SEGMENT_WORDS; word++)
       seg[word] = segment_mem[1 + index * SEGMENT_WORDS + word];
@@ -801,12 +990,20 @@ module gme_tb;
     load_segment(index);
     segment_index = index;
     flags = seg[W_FLAGS];
-    where = $sformatf("%s segment %0d", test_name, index);
+    where = $sformatf("%s segment %0d", case_name, index);
 
     if (flags & F_CONFIG) begin
       ahb_write(A_TILES, seg[W_TILES]);
       ahb_write(A_CHUNKS, seg[W_CHUNKS]);
       fab_cycles(SETTLE_FAB_CYCLES);
+    end
+
+    // The poll starts on an idle engine, and a lead of some core cycles moves the tile against the
+    // crossing rounds
+    if (flags & F_STATUS_POLL) begin
+      poll_start(where);
+      fab_cycles(8);
+      core_cycles(seg[W_MARK_C]);
     end
 
     // A core reset ahead of the segment ends while its first beats wait at the ports
@@ -892,6 +1089,8 @@ module gme_tb;
 
     core_cycles(4);
     stop_streams();
+    if (flags & F_STATUS_POLL)
+      poll_finish();
 
     if (flags & F_FIGURES) begin
       if (cycle_a == 0 || cycle_b == 0 || cycle_dup_first == 0 || cycle_dup_last == 0) begin
@@ -1237,6 +1436,15 @@ module gme_tb;
     if (r_error[1] || r_error[2] || r_data[2] !== 32'hF00DCAFE)
       fail($sformatf("transfers in the first cycle after fabric reset behind another slave: error %b %b, read %h",
                      r_error[1], r_error[2], r_data[2]));
+
+    // STATUS polled back to back through single tiles, from both resets on
+    power_up();
+    load_case("status_poll");
+    run_all_segments();
+    $display("status_poll: %0d reads, of STATUS %0d required 3, %0d required 1 and %0d free, %0d %s", poll_reads,
+             poll_busy_reads, poll_idle_reads, poll_free_reads, poll_counter_reads, "counters after STATUS read 1");
+    if (poll_busy_reads == 0 || poll_counter_reads == 0)
+      fail("the STATUS poll checked no read");
   endtask
 
   // Resets in each cycle after a configuration write or a counter event
@@ -1647,22 +1855,7 @@ module gme_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    folder = (seed != 0) ? $sformatf("tests/cases/bench/%s_%0d", test_name, seed)
-                         : $sformatf("tests/cases/bench/%s", test_name);
-    for (int index = 0; index < 32768; index++) begin
-      idx_mem[index] = '0;
-      grad_mem[index] = '0;
-      drain_mem[index] = '0;
-    end
-    $readmemh({folder, "/segments.hex"}, segment_mem);
-    $readmemh({folder, "/idx.hex"}, idx_mem);
-    $readmemh({folder, "/grad.hex"}, grad_mem);
-    $readmemh({folder, "/drain.hex"}, drain_mem);
-    segment_count = segment_mem[0];
-    if (segment_count == 0 || segment_count > 200) begin
-      $display("BENCH FAIL: no segments in %s", folder);
-      $finish;
-    end
+    load_case((seed != 0) ? $sformatf("%s_%0d", test_name, seed) : test_name);
 
     power_up();
     reset_pending = 1'b0;
@@ -1677,7 +1870,7 @@ module gme_tb;
 
     core_cycles(20);
     if (errors == 0) begin
-      $display("%s: %0d segments, %0d core cycles", test_name, segment_count, cycle);
+      $display("%s: %0d segments, %0d core cycles", case_name, segment_count, cycle);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors", errors);

@@ -26,6 +26,7 @@ GRAD_AFTER_IDX = 1 << 9
 FIGURES = 1 << 10
 HOLD_BOUND = 1 << 11
 NO_STALL = 1 << 12
+STATUS_POLL = 1 << 13
 
 SEGMENT_WORDS = 32
 REPEAT_LIMIT = 0xFFFF
@@ -576,11 +577,34 @@ def ahb():
     return case
 
 
+def status_poll():
+    case = Case("status_poll")
+
+    # One tile per batch at T = 1 and C = 1 with nothing else under way, while the bench reads
+    # STATUS back to back. A lead of 0 to 19 core cycles before each batch moves its tile against
+    # the crossing rounds.
+    for number in range(80):
+        kind = number % 5
+        if kind == 0:
+            tokens = [1000 + number]
+        elif kind in (1, 3):
+            tokens = [(5 + 37 * number) % 128]
+        elif kind == 2:
+            tokens = [[200, 1000, 1 << 24, 0xFFFFFFFF], [9, 3, 700, 701], [1000] * 6][number // 5 % 3]
+        else:
+            tokens = [[5], [1000]][number // 5 % 2]
+        short = (lambda beats: beats[:200] + [beats[200].copy(last=1)]) if kind == 4 else None
+        flags = STATUS_POLL | (CONFIG if number == 0 else 0)
+        case.segment([(tokens, 1, 1)], flags, data=constant_data(0x3F800000 + (number << 12), 0x4000),
+                     beats=short, marks={WORD_MARK_C: number % 20})
+    return case
+
+
 def main():
     if os.path.isdir(ROOT):
         shutil.rmtree(ROOT)
     makers = [sustained, forwarding, framing, long_run, drain_stall, fp32_special, reset_traffic, reset_min, ahb,
-              scan_clock,
+              scan_clock, status_poll,
               lambda: random_traffic(1), lambda: random_traffic(2)]
     for make in makers:
         case = make()
