@@ -1842,4 +1842,5 @@ could also show ``BUSY`` = 0 while an event strobe was still on its way to its c
 register behind the busy flags. ``issue_busy`` in ``gme_issue`` now includes ``tile_done``,
 and ``core_busy`` in ``gme_csr_counters`` also takes the incoming event strobes, so a snapshot
 with ``BUSY`` = 0 holds every count of the work before it (*Interface*, section Crossing to
-the core).
+the core). The reason is a failing test, the bench case ``status_poll``, which fails without
+either half of the change.
