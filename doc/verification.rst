@@ -95,11 +95,14 @@ prints its figures as ``FIGURE name value`` lines.
        Every cycle of ``ahb_hreadyout`` and ``ahb_hresp`` is checked against the wait state
        and the ERROR response of *Interface*, section AHB-Lite transfers, with a fabric reset
        in every cycle of a transfer and a write on the last edge of the reset. Last, ``STATUS``
-       is read back to back through 80 single tiles at one tile and one chunk (discard tags,
-       sparse tags, several discarded tokens, a tile closed on dense beat 200). It must read
-       0x3 from 64 ``fab_clk`` cycles after the first token until the last drain beat is
-       accepted and 0x1 from 64 cycles after that, and each counter read right after a
-       ``STATUS`` read of 0x1 must hold the model's count.
+       is read back to back through 160 single tiles at one tile and one chunk (discard tags,
+       sparse tags, several discarded tokens, a tile closed on dense beat 200, and tiles whose
+       ``grad_tlast`` comes on an extra beat after the drain, half of them followed by a stale
+       beat). It must read 0x3 from 64 ``fab_clk`` cycles after the first token until the
+       segment's last transfer is accepted and 0x1 from 64 cycles after that. The counter of
+       the last event (``TILES_DRAINED``, ``BEATS_EXTRA`` or ``BEATS_STALE``) is read right
+       after the first ``STATUS`` read of 0x1, and each counter read right after a ``STATUS``
+       read of 0x1 must hold the model's count.
      -
    * - ``reset_traffic``
      - A core reset during a replay and during a drain, a fabric reset during traffic, and in

@@ -27,6 +27,7 @@ module gme_tb;
   localparam int F_HOLD_BOUND = 1 << 11;
   localparam int F_NO_STALL = 1 << 12;
   localparam int F_STATUS_POLL = 1 << 13;
+  localparam int F_GRAD_AFTER_DRAIN = 1 << 14;
 
   localparam int SEGMENT_WORDS = 32;
   localparam int W_FLAGS = 0;
@@ -239,6 +240,7 @@ module gme_tb;
   int dup_first = -1;
   int dup_last = -1;
   int hold_bound = -1;
+  int grad_hold = -1;
   int free_first = -1;
   int free_last = -1;
   longint cycle_a = 0;
@@ -257,10 +259,10 @@ module gme_tb;
   logic core_reset_seen = 1'b0;
 
   // Engine edges at which the segment's first token, first beat of either input stream and last
-  // drain beat were accepted, for the STATUS poll, -1 until then
+  // transfer on any stream were accepted, for the STATUS poll, -1 until then
   real poll_first_token = -1.0;
   real poll_first_input = -1.0;
-  real poll_drain_end = -1.0;
+  real poll_work_end = -1.0;
 
   function automatic int idx_repeat(input int position);
     return int'(idx_mem[position][59:44]);
@@ -272,6 +274,11 @@ module gme_tb;
 
   function automatic int drain_repeat(input int position);
     return int'(drain_mem[position][547:532]);
+  endfunction
+
+  // The held beat waits, with its pause, until the segment's last drain beat has been accepted
+  function automatic logic grad_held();
+    return grad_count == grad_hold && drain_count < drain_expected;
   endfunction
 
   // Engine edges. The roots follow test_mode three edges of their own clock late, so an edge
@@ -349,7 +356,7 @@ module gme_tb;
       end else begin
         grad_sub++;
       end
-    end else if (!grad_tvalid && grad_wait > 0) begin
+    end else if (!grad_tvalid && grad_wait > 0 && !grad_held()) begin
       grad_wait--;
     end
 
@@ -404,14 +411,16 @@ module gme_tb;
           end
         end
         drain_count++;
-        if (drain_count == drain_expected)
-          poll_drain_end = $realtime;
       end else if (core_rst_n) begin
         fail("drain beat with no tile expected");
       end
     end else if (drain_tvalid && !drain_tready && drain_wait > 0) begin
       drain_wait--;
     end
+
+    if (idx_run && (idx_fire || grad_fire || drain_fire) && idx_count == seg[W_TOKENS]
+        && grad_count == seg[W_GRAD_BEATS] && drain_count == drain_expected)
+      poll_work_end = $realtime;
   end
 
   always @(negedge core_clk) begin
@@ -426,7 +435,7 @@ module gme_tb;
       idx_tvalid <= 1'b0;
     end
 
-    if (grad_run && grad_pos < grad_end && grad_wait == 0) begin
+    if (grad_run && grad_pos < grad_end && grad_wait == 0 && !grad_held()) begin
       logic [547:0] entry;
       entry = grad_mem[grad_pos];
       grad_tvalid <= 1'b1;
@@ -479,11 +488,12 @@ module gme_tb;
   // phase, and the value it samples there is at most AGE_NS old.
   localparam int POLL = 64;
   localparam real AGE_NS = 64 * 1.25;
-  localparam int I_TILES_DRAINED = 9;
+  localparam int W_POLL_COUNTER = W_MARK_D;
   logic poll_on = 1'b0;
   logic poll_held = 1'b0;
   logic [11:0] poll_addr = A_STATUS;
   logic [11:0] poll_addr_d = A_STATUS;
+  int poll_first_counter = 0;
   int poll_waits = 0;
   real poll_sample = 0.0;
   logic poll_idle_seen = 1'b0;
@@ -730,18 +740,19 @@ module gme_tb;
                      write ? "write" : "read", addr, size, r_error[0], r_waits[0]));
   endtask
 
-  // Until the segment's last drain beat is accepted every read is of STATUS. From then on the reads
-  // alternate between STATUS and a counter: TILES_DRAINED until a STATUS read has returned
-  // BUSY = 0, then each counter not yet checked. The choice is made when the STATUS read's address
-  // phase is taken, so the counter read right after the first STATUS read of 1 is TILES_DRAINED.
+  // Until the segment's last transfer is accepted every read is of STATUS. From then on the reads
+  // alternate between STATUS and a counter: the segment's first counter, the one of its last
+  // event, until a STATUS read has returned BUSY = 0, then each counter not yet checked. The
+  // choice is made when the STATUS read's address phase is taken, so the counter read right after
+  // the first STATUS read of 1 is always the first counter.
   function automatic logic [11:0] poll_next(input logic [11:0] taken);
-    if (poll_drain_end < 0.0 || taken != A_STATUS)
+    if (poll_work_end < 0.0 || taken != A_STATUS)
       return A_STATUS;
     if (poll_idle_seen)
       for (int index = 0; index < COUNTERS; index++)
         if (!poll_counted[index])
           return A_COUNTER0 + 12'(4 * index);
-    return A_COUNTER0 + 12'(4 * I_TILES_DRAINED);
+    return A_COUNTER0 + 12'(4 * poll_first_counter);
   endfunction
 
   // The first failing read of a segment is reported, the others are counted
@@ -755,14 +766,14 @@ module gme_tb;
     string text;
     text = (poll_first_token < 0.0) ? "before the first token"
          : $sformatf("%0.2f ns after the first token", poll_sample - poll_first_token);
-    if (poll_drain_end >= 0.0)
-      text = $sformatf("%s, %0.2f ns after the last drain beat", text, poll_sample - poll_drain_end);
+    if (poll_work_end >= 0.0)
+      text = $sformatf("%s, %0.2f ns after the last transfer", text, poll_sample - poll_work_end);
     return text;
   endfunction
 
   // STATUS must read 3 when every moment that the value can come from lies between the first token
-  // and the last drain beat, and 1 when none does. A counter read that follows a STATUS read of 1
-  // taken after the drain must hold the model's count.
+  // and the segment's last transfer, and 1 when none does. A counter read that follows a STATUS
+  // read of 1 taken after the last transfer must hold the model's count.
   task automatic poll_result(input logic [31:0] data, input logic error);
     poll_reads++;
     if (error || poll_waits != 1) begin
@@ -772,9 +783,9 @@ module gme_tb;
       logic busy_due;
       logic idle_due;
       busy_due = poll_first_token >= 0.0 && poll_sample - AGE_NS > poll_first_token
-              && (poll_drain_end < 0.0 || poll_sample < poll_drain_end);
+              && (poll_work_end < 0.0 || poll_sample < poll_work_end);
       idle_due = poll_first_input < 0.0 || poll_sample < poll_first_input
-              || (poll_drain_end >= 0.0 && poll_sample - AGE_NS > poll_drain_end);
+              || (poll_work_end >= 0.0 && poll_sample - AGE_NS > poll_work_end);
       if (busy_due)
         poll_busy_reads++;
       if (idle_due)
@@ -787,10 +798,10 @@ module gme_tb;
         poll_miss($sformatf("STATUS read %h, sampled %s, 3 required", data, poll_when()));
       else if (idle_due && data !== 32'h1)
         poll_miss($sformatf("STATUS read %h, sampled %s, 1 required", data, poll_when()));
-      poll_after_idle = poll_drain_end >= 0.0 && poll_sample > poll_drain_end && data === 32'h1;
+      poll_after_idle = poll_work_end >= 0.0 && poll_sample > poll_work_end && data === 32'h1;
       if (poll_after_idle)
         poll_idle_seen = 1'b1;
-      if (idle_due && poll_drain_end >= 0.0)
+      if (idle_due && poll_work_end >= 0.0)
         poll_tail_seen = 1'b1;
     end else begin
       int index;
@@ -810,7 +821,8 @@ module gme_tb;
     poll_where = where;
     poll_first_token = -1.0;
     poll_first_input = -1.0;
-    poll_drain_end = -1.0;
+    poll_work_end = -1.0;
+    poll_first_counter = int'(seg[W_POLL_COUNTER]);
     poll_idle_seen = 1'b0;
     poll_after_idle = 1'b0;
     poll_tail_seen = 1'b0;
@@ -832,9 +844,10 @@ module gme_tb;
     poll_on = 1'b0;
     wait (driven != POLL && ahb_d != POLL);
     if (!poll_tail_seen)
-      fail($sformatf("%s: no STATUS read was sampled long enough after the drain to be checked", poll_where));
+      fail($sformatf("%s: no STATUS read was sampled long enough after the last transfer to be checked",
+                     poll_where));
     if (!(&poll_counted))
-      fail($sformatf("%s: STATUS never read 1 after the drain, or a counter was never read after it", poll_where));
+      fail($sformatf("%s: STATUS never read 1 after the last transfer, or a counter was never read after it", poll_where));
     if (poll_misses > 1)
       fail($sformatf("%s: %0d reads of the STATUS poll failed in all", poll_where, poll_misses));
   endtask
@@ -1014,6 +1027,7 @@ module gme_tb;
     dup_first = (flags & F_FIGURES) ? int'(seg[W_DUP_FIRST]) : -1;
     dup_last = (flags & F_FIGURES) ? int'(seg[W_DUP_LAST]) : -1;
     hold_bound = (flags & F_HOLD_BOUND) ? int'(seg[W_MARK_B]) : -1;
+    grad_hold = (flags & F_GRAD_AFTER_DRAIN) ? int'(seg[W_MARK_B]) : -1;
     free_first = (flags & F_NO_STALL) ? int'(seg[W_MARK_A]) : -1;
     free_last = (flags & F_NO_STALL) ? int'(seg[W_MARK_B]) : -1;
     drain_hold = (flags & F_DRAIN_HOLD) != 0;
@@ -1127,6 +1141,7 @@ module gme_tb;
     dup_first = -1;
     dup_last = -1;
     hold_bound = -1;
+    grad_hold = -1;
     free_first = -1;
     free_last = -1;
   endtask

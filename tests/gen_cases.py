@@ -27,6 +27,7 @@ FIGURES = 1 << 10
 HOLD_BOUND = 1 << 11
 NO_STALL = 1 << 12
 STATUS_POLL = 1 << 13
+GRAD_AFTER_DRAIN = 1 << 14
 
 SEGMENT_WORDS = 32
 REPEAT_LIMIT = 0xFFFF
@@ -579,10 +580,13 @@ def ahb():
 
 def status_poll():
     case = Case("status_poll")
+    drained = ref.COUNTERS.index("TILES_DRAINED")
+    extra = ref.COUNTERS.index("BEATS_EXTRA")
+    stale = ref.COUNTERS.index("BEATS_STALE")
 
     # One tile per batch at T = 1 and C = 1 with nothing else under way, while the bench reads
     # STATUS back to back. A lead of 0 to 19 core cycles before each batch moves its tile against
-    # the crossing rounds.
+    # the crossing rounds. The counter read first after BUSY falls is the one of the last event.
     for number in range(80):
         kind = number % 5
         if kind == 0:
@@ -596,7 +600,27 @@ def status_poll():
         short = (lambda beats: beats[:200] + [beats[200].copy(last=1)]) if kind == 4 else None
         flags = STATUS_POLL | (CONFIG if number == 0 else 0)
         case.segment([(tokens, 1, 1)], flags, data=constant_data(0x3F800000 + (number << 12), 0x4000),
-                     beats=short, marks={WORD_MARK_C: number % 20})
+                     beats=short, marks={WORD_MARK_C: number % 20, WORD_MARK_D: drained})
+
+    # Tiles whose last tag takes a beat without grad_tlast. The beat with grad_tlast is held until the
+    # tile has drained, so it is dropped as extra and is the last event. In every other tile a beat
+    # with a stale sequence number follows it at once and is the last event instead.
+    for number in range(80):
+        tokens = [[(9 + 41 * number) % 128], [1000 + number]][number // 2 % 2]
+        late_stale = number % 2 == 1
+        distance = [15, 2, 9, 14][number // 2 % 4]
+
+        def late(beats, late_stale=late_stale, distance=distance):
+            closing = beats[-1].copy(last=1)
+            beats = beats[:-1] + [beats[-1].copy(last=0), closing]
+            if late_stale:
+                beats.append(closing.copy(seq=(closing.seq + 1 + distance) % 16, last=0))
+            return beats
+        held = ref.DENSE_BEATS + 1
+        case.segment([(tokens, 1, 1)], STATUS_POLL | GRAD_AFTER_DRAIN,
+                     data=constant_data(0x40000000 + (number << 12), 0x3F00), beats=late, grad_pause={held: 8},
+                     marks={WORD_MARK_B: held, WORD_MARK_C: number // 2 % 20,
+                            WORD_MARK_D: stale if late_stale else extra})
     return case
 
 
