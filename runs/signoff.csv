@@ -1,8 +1,8 @@
 name,figure,value
 gme_slice,bench_distinct_beats_per_kcycle,1000
 gme_slice,bench_duplicate_cycles_per_beat,4
-gme_slice,bench_peak_end_ns,5041.5
-gme_slice,bench_peak_start_ns,4914.5
+gme_slice,bench_peak_end_ns,5046.5
+gme_slice,bench_peak_start_ns,4919.5
 gme_slice,cell_area_um2,3338.28
 gme_slice,core_area_um2,10508.7
 gme_slice,die_area_um2,11413.3

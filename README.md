@@ -33,30 +33,28 @@ clock report still misses its listed limits (insertion, skew, trunk shares), whi
 hold 3.705 to 3.545 ps, cell area, power and wire length within 0.1%); the file is committed
 as it wrote it. The make ended with exit 2, from its own step's clock report alone.
 
-Main has moved on from the release with work on the next job, clock distribution at its
-targets (issue table below), none of it yet through a clean run or sign-off: a clock controller
-whose functional and capture clocks pass the same gate and root cell, with its bench,
-clock-edge test, shift simulation, specification and two independent readings of the changed
-specification; and a new top clock tree (run records *The top's tree: spine-node buffers, delay
-cells at the tap, and the target* and *The top's tree, design G*). In that tree each tap's chain
-starts with a BUFx8 at its spine node, the delay cells stand at their tap and are counted at
-their estimate, the trunks, spines and chains run at double spacing with wire figures measured
-on a routed run (the north band's its own), the drain's column gates are split like its output
-gate, the fabric's taps are balanced on `core_clk` through the fabric root's capture input, and
-the target follows the slices or the top's latest tap. The clock report now counts the 66 RAM
-clock pins with the flops, as the limits name them. Design G, routed by stage on one
-placement of the current RTL with the release's slice, through its hold ECO and final stage
-(run 123, f99d2d4, clock report of 3de4cdd), meets every clock target of the issue: insertion
-599.6 ps at SS in func and 599.8 ps in capture (0.2 ps inside the limit, 19.6 ps over the 580 ps
-design figure), skew 72.5 ps at SS and 78.7 ps at FF, trunks 18.9 ps apart at SS and 29.5 ps
-at FF, port registers within 40.7 ps of their clock's mean, shift phase separation 831.1 ps;
-the slice tree's 250 ps share is missed at 262.5 ps. Neither the sign-off command nor the
-other own scripts ran on it, and the flow's final report reads setup +2.8 ps against the
-issue's +10 ps. Main now carries design H, which balances on the late arrival that the clock
-report judges and has been through its tree step only (run 124). A `make signoff` of main therefore builds a controller and a tree that
-no flow has run to the end yet. The RTL was
-frozen at 93e14b6; the changes since are listed with their reasons in the specification's RTL
-freeze section.
+Main has moved on from the release, and none of what follows is signed off. Main mends
+`STATUS.BUSY` (1a393c6): the bit read 0 for a crossing round between a tile's last beat and
+its drain, because no unit reported the tile in the cycle in which `tile_done` passes from the
+issue stage to the drain, and a snapshot could show `BUSY` = 0 while an event was still on its
+way to its counter. The bench case `status_poll` fails without either half of the mend, and
+the function checks pass with it (bench, mutants 27 of 30 and 19 of 20, coverage 99.37% of
+lines and 99.71% of branches). The documents now say what the design does at a fabric reset,
+in `idx_tready` and `grad_tready`, and when each counter and `BUSY` take their events. Main
+also carries the clock-distribution work after the release: a clock controller whose
+functional and capture clocks pass the same gate and root cell, and top tree design H (run
+records *The top's tree, design G* and those before it). Design G, routed by stage with its
+hold ECO (run 123, f99d2d4), met the clock targets other than the slice tree's share, with the
+flow's final report at setup +2.8 ps.
+
+The levels were laid out again from main after the mend (runs 125 and 126, run record *The
+BUSY mend: the levels laid out again from main*). The slice signed off as in the release
+(SIGNOFF PASS, 28 checks, every figure as in run 108). The top reached detailed routing:
+design H's tree step, a global route with no overflow, and the sign-off modes' repair at
+func setup +2.2 ps, capture -0.2 ps and hold +10.0 ps. The session ended in its detailed route,
+so the top after the mend is not routed or signed off, and a `make signoff` of main builds a
+top that no flow has taken to the end. The RTL was frozen at 93e14b6; the changes since are
+listed with their reasons in the specification's RTL freeze section.
 
 ## Targets and results
 
@@ -99,7 +97,9 @@ figure through a RAM is an estimate.
 | Closure to SIGNOFF PASS at both levels | closed, with listed misses. Done: slice outline at 54% and signed off again; top grid from a current budget, IR met from the bumps; M4 bars at the RAM rail vias (DRC passes); clock ports buffered; the tree step timing its own clock wires at their routed figure; lockups on the slice trunk ends through a buffer of their own; chains in tree order; the drain's gate clones driving their flops directly (enable setup met); every sign-off mode repaired on the global routes and again on the routed database; the threshold-voltage swap after the last route, with 13 ps of margin at the slice pins; AHB-Lite outputs registered; equiv and rtl pass; the top's size by unit; flat timing passes. A clean `make signoff` of 444129e ran to its end (runs 98 to 103): slice SIGNOFF PASS, top SIGNOFF OPEN on port skew alone, the own scripts pass but for the clock report's listed limits, and the hand-off reads back whole. Listed in `signoff/pending`, each after four tree designs: port skew at the drain's output registers (65.7 ps) and the clock report's skew (139.3 ps) and capture insertion (649.4 ps). A fifth design for the port skew, an ECO on the routed database, passed by stage (runs 104 to 106) and in the clean run of release 1.1 (run 111) |
 | Hand-off views, integration notes and release 1.0 | closed. `make handoff` with its views, read-backs and manifest, run in the release build (run 83); `signoff run --release` of both levels on that build (runs 84 and 85: slice SIGNOFF PASS, top SIGNOFF FAIL on port skew); the release note and the integration notes at the release build's figures; the second clean `make signoff` of 85bd5a7 repeated them (runs 87 to 92). The release build's timing models carry optimistic early clock-to-output arcs; since e86dcff the hand-off writes early models, and in the clean run of 444129e every view read back, each model within 0.1 ps of flat timing (run 103) |
 | Release 1.1: the top signed off with the routed port-skew ECO | closed. One clean `make -j2 signoff` of 4e92f9b (runs 107 to 114): slice SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks, port skew 32.2 ps against 50 ps); `signoff run --release` on that build: SIGNOFF PASS at both levels (29 and 30 checks), so 4e92f9b is release 1.1. The stale `gme_top:clocks` row is gone and the `clock_report` row carries run 113's figures, the functional insertion (600.4 ps) among its misses. The two margins that the ECO thinned (setup +13.7 ps, flat hold +0.7 ps) run through no cell of the ECO, and were left (run record *Release 1.1*). The own clock report still fails on its listed limits |
-| Clock distribution at its targets: skew at most 100 ps and insertion at most 600 ps in every mode | open, in progress on main, none of it through a clean run yet. Item 3: the controller's functional and capture clocks pass the same ICG and root cell, and the flow gives both cells LVT twins, with a bench and clock-edge test of mode changes with the clocks running, the specification's new tester rules and two independent readings of the changed specification in the design review (findings 15 to 42, all answered). Items 1 and 2: the causes of the near trunks' padding (run 115), of the early outliers (run 116) and of run 121's late north band, its fabric offset and its short delay-cell balancing found, and six tree designs (B to G) judged at the tree step (runs 117 to 123, records *The top's tree* and *The top's tree, design G*). Design G routed with its hold ECO (run 123, f99d2d4): insertion 599.6 ps at SS (met by 0.2 ps, 19.6 ps over the design figure), skew 72.5 ps at SS and 78.7 ps at FF, trunks 18.9 ps apart, port registers 40.7 ps, phase separation 831.1 ps, all met; not signed off, setup +2.8 ps by the flow's report. Design H (late-arrival balancing, north figure 0.148 fF/um) on main, tree step only (run 124). The clock report counts the RAM clock pins since 3de4cdd. Item 4 (the slice tree, 261.8 ps against 250 ps, its register files 18 ps later still) not started |
+| Clock distribution at its targets: skew at most 100 ps and insertion at most 600 ps in every mode | ended without being resolved; the clock report's misses stay in `signoff/pending`. Design H, on main, was first routed in the run for the BUSY mend (below). Item 3: the controller's functional and capture clocks pass the same ICG and root cell, and the flow gives both cells LVT twins, with a bench and clock-edge test of mode changes with the clocks running, the specification's new tester rules and two independent readings of the changed specification in the design review (findings 15 to 42, all answered). Items 1 and 2: the causes of the near trunks' padding (run 115), of the early outliers (run 116) and of run 121's late north band, its fabric offset and its short delay-cell balancing found, and six tree designs (B to G) judged at the tree step (runs 117 to 123, records *The top's tree* and *The top's tree, design G*). Design G routed with its hold ECO (run 123, f99d2d4): insertion 599.6 ps at SS (met by 0.2 ps, 19.6 ps over the design figure), skew 72.5 ps at SS and 78.7 ps at FF, trunks 18.9 ps apart, port registers 40.7 ps, phase separation 831.1 ps, all met; not signed off, setup +2.8 ps by the flow's report. Design H (late-arrival balancing, north figure 0.148 fF/um) on main, tree step only (run 124). The clock report counts the RAM clock pins since 3de4cdd. Item 4 (the slice tree, 261.8 ps against 250 ps, its register files 18 ps later still) not started |
+| STATUS.BUSY reads 0 for a crossing round between a tile's last beat and its drain | open. The RTL mend (1a393c6), the bench case `status_poll` (cfec3d1, 43d0a84) and the documents (761aaf2) landed; the function checks pass. The top's new layout stopped in detailed routing (run 126), so its routing, hold ECO, sign-off and own scripts are still to run. No ECO script or patch was written, since the mend goes through a new layout run of the whole flow |
+| Interface and specification: seven gaps and two false statements at the ports, registers and resets | closed. Documents only (4cca217, 761aaf2, 8294d89): the ERROR after a fabric reset only for a data phase that the engine holds, the fabric's copy of `STATUS` and the counters kept through a fabric reset, only a batch's first token waiting for a run RAM, the edge at which each counter and `BUSY` take their event and the age counted from there, overlapping resets, the clock rates at which the crossing's bounds hold, `grad_tready` during a zero fill, the cycle with `ahb_hready` high needed only at power-up and after test mode, and `BUSY` until a tile closes. Two more statements in *Interface*, section Ports in reset, were made true (`grad_tready` after release, the fall of `CORE_READY` in a core reset) |
 
 ## Using the repository
 
