@@ -61,8 +61,9 @@ shift, SS    +205.1 ps     +19.9 ps
 shift, FF    +440.0 ps     +10.0 ps
 ============ ============= ============
 
-Detailed routing started at 22:54 and was in its third iteration at 00:42, with 1,397
-violations left after the second, when the session ended. Its first two iterations took 46
+Detailed routing started at 22:54. It left 10,774 violations after its first iteration,
+1,397 after its second and 928 after its third, and was in its fourth at 01:05, when the
+session ended. Its first two iterations took 46
 and 57 minutes, against 54 minutes for the whole detailed route of release 1.1 (run 110), at a
 peak of 26.3 GB.
 
