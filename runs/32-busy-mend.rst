@@ -61,11 +61,13 @@ shift, SS    +205.1 ps     +19.9 ps
 shift, FF    +440.0 ps     +10.0 ps
 ============ ============= ============
 
-Detailed routing started at 22:54. It left 10,774 violations after its first iteration,
-1,397 after its second and 928 after its third, and was in its fourth at 01:05, when the
-session ended. Its first two iterations took 46
-and 57 minutes, against 54 minutes for the whole detailed route of release 1.1 (run 110), at a
-peak of 26.3 GB.
+Detailed routing started at 22:54. By its log (the make's output, kept outside the
+repository), its iterations left 14,102, 1,868, 1,174 and 53 violations, then 20, 19 and 19
+in three guide-tile iterations; its first two iterations took 46 and 57 minutes, against
+54 minutes for the whole detailed route of release 1.1 (run 110), at a peak of 26.3 GB. It
+was in its eighth iteration (stubborn tiles) at 01:12, when the session ended. The landing
+first gave 10,774, 1,397 and 928 for the first three, which are the counts that the log
+prints at 100% of each iteration's tiles, before the iteration's last check.
 
 Not run
 -------

@@ -124,4 +124,4 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,commit
 123,gme_top,tree step of design G (taps within 9.2 ps of 522.0 ps; trunks 268.0 to 277.9 ps) and global route (no overflow; setup repair ends at -138.8 ps at the global routes' clock figures and reads -54.9 ps with the tree step's) and the sign-off modes' repair (func -23.0 ps; capture -25.4 ps; hold +10.0 ps) and detailed route (0 violations); clock report (3de4cdd) before the hold ECO: insertion 604.5 ps at SS; skew 78.2 ps at SS and 79.0 ps at FF; trunks 14.4 ps apart; port registers 38.1 ps; separation 830.6 ps; after the hold ECO (hold buffers 8.29%) and the final stage: insertion 599.6 ps at SS; skew 72.5 ps at SS and 78.7 ps at FF; trunks 18.9 ps apart; port registers 40.7 ps; separation 831.1 ps; flow final report setup +2.8 ps hold +8.4 ps,+2.8,,+8.4,0,0,,,f99d2d4,31-top-tree-g
 124,gme_top,tree step of design H (taps balanced on their late arrival; north band at 0.148 fF/um): target 544.2 ps late; taps 10.5 ps under to 18.4 ps over it; trunks 289.4 to 300.1 ps; the top's flops 528.7 to 573.9 ps by estimate,+0.2,,+5.4,,,,,53335f2,31-top-tree-g
 125,gme_slice,make signoff of main after the BUSY mend: slice routed and SIGNOFF PASS (28 checks); figures as run 108,+11.9,,+2.2,0,0,3338,26473,1a393c6,32-busy-mend
-126,gme_top,same make: tree step of design H (trunks within 3.9 ps of 290.2 ps) and global route (no overflow; setup repair ends at -24.3 ps at the global routes' clock figures) and the sign-off modes' repair (func +2.2 ps; capture -0.2 ps; hold +10.0 ps); detailed route stopped in its fourth iteration (928 violations after the third) when the session ended,-0.2,,+10.0,0,,,,1a393c6,32-busy-mend
+126,gme_top,same make: tree step of design H (trunks within 3.9 ps of 290.2 ps) and global route (no overflow; setup repair ends at -24.3 ps at the global routes' clock figures) and the sign-off modes' repair (func +2.2 ps; capture -0.2 ps; hold +10.0 ps); detailed route stopped in its eighth iteration (19 violations after the seventh) when the session ended,-0.2,,+10.0,0,,,,1a393c6,32-busy-mend
