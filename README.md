@@ -48,8 +48,8 @@ hold ECO (run 123, f99d2d4), met the clock targets other than the slice tree's s
 flow's final report at setup +2.8 ps.
 
 The levels were laid out again from main after the mend (runs 125 to 128, run records *The
-BUSY mend: the levels laid out again from main* and *The BUSY mend: the top routed and signed
-off*). The slice signed off as in the release (SIGNOFF PASS, 28 checks, every figure as in run
+BUSY mend: the levels laid out again from main* and *The BUSY mend: the top routed*).
+The slice signed off as in the release (SIGNOFF PASS, 28 checks, every figure as in run
 108). The top was routed (0 violations), repaired by its hold ECO and routed again (0
 violations), and its final stage ran (run 127, bd69adb): the flow's report reads setup
 +40.8 ps in func and +10.5 ps in capture at SS, and hold +8.3 ps at worst (capture at FF). Its
