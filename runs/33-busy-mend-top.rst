@@ -17,8 +17,8 @@ top detailed route (from 01:40 UTC)       04:09   0 violations after 43 iteratio
 top hold ECO: repairs                     04:17   one port-skew delay cell, 1,620 new or resized cells
 top hold ECO: full route, swap            07:12   0 violations after 43 iterations, 2 h 36 min, 38.5 GB; no swap
 top fill and final (run 127)              07:21
-top sign-off (run 128)                    running at the landing (below)
-own scripts (run 129)                     flat timing running at the landing
+top sign-off (run 128)                    FAIL in clocks (slew at TT); DRC running at the landing
+own scripts                               flat timing PASS 07:38; the others not reached
 hand-off                                  not reached
 ========================================= ======= ==================================================
 
@@ -68,18 +68,22 @@ Sign-off and the own scripts
 ----------------------------
 
 The top's sign-off (run 128) started at 07:21 at ten cores, beside the own scripts' flat
-timing. At the landing it had passed, among others::
+timing. By 07:41 it had passed every check but DRC, which was still running, and for one
+failure in clocks::
 
-    PASS  parasitics   3 of 3 items passed, 420 s
-    PASS  electrical   19 of 19 items passed, 421 s
+    PASS  lvs          7 of 7 items passed, 798 s
+    FAIL  clocks       15 of 18 items passed, 1179 s
+            fail slew/func/TT: 67.855 ps (at most 60), u_drain/drain_tdata[16]$_DFF_P_/CLK; 11 of 8496 pins over
+            fail slew/capture/TT: 67.855 ps (at most 60), u_drain/drain_tdata[16]$_DFF_P_/CLK; 11 of 8496 pins over
+            fail slew/shift/TT: 67.855 ps (at most 60), u_drain/drain_tdata[16]$_DFF_P_/CLK; 11 of 8496 pins over
     PASS  slack        63 of 63 items passed, 427 s
-    PASS  corners      14 of 14 items passed, 427 s
-    PASS  power        5 of 5 items passed, 452 s
-    PASS  macros       11 of 11 items passed, 461 s
 
-and was still in its clock, DRC and LVS checks. The session's time ran out before its verdict,
-so the top after the mend has no sign-off verdict yet, and the own scripts and the hand-off
-did not finish. These partial results are not a sign-off.
+Eleven of the top's 8,496 clock pins see a clock slew over the 60 ps bar at the typical
+corner, the worst the drain's output register ``drain_tdata[16]`` (67.9 ps; 88.7 ps at SS,
+which passes the slow corner's bar). The flow repairs at the slow and the fast corner only, so
+it never timed this bar. The top's sign-off therefore fails on run 127, whatever DRC gives.
+The own scripts' flat timing passed (``PASS flat_timing``); the rest of the own scripts and the
+hand-off were not reached before the landing.
 
 Time
 ----
@@ -97,6 +101,8 @@ router, not a sweep of its settings), or a hold ECO that routes only the nets th
 Open
 ----
 
-* The top's sign-off of run 127's final database, the own scripts and the hand-off.
+* The clock slew at TT on the 11 clock pins above: a scripted ECO on the routed database that
+  sizes up or splits their leaf driver, then the top's sign-off, the own scripts and the
+  hand-off. The flow's repair does not see the typical corner's bar.
 * Issue *STATUS.BUSY reads 0 ...* stays open until the top's sign-off passes.
 * The detailed route's time, above.
